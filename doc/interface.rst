@@ -1,0 +1,349 @@
+Interface
+=========
+
+Mrigal-SLC takes hit records from traversal, looks up each record's shader identifier in a four-way cache of 2,048 entries and sends the translated record east. This page gives what is seen at the ports and registers. Internal structure is in the specification page. All times are in cycles of ``clk`` (1.111 ns) unless ``cfg_clk`` (2.222 ns) is named.
+
+Ports
+-----
+
+Every handshake is valid/ready: a transfer happens on a rising edge of its clock at which both are high. A valid, once raised, is held with its data stable until the transfer. No ready depends combinationally on the valid of the same interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - main clock, 900 MHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - west
+     - configuration clock, ``clk`` divided by two outside the block, rising edges aligned with every other rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - main-domain reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - configuration-domain reset, active low
+   * - ``rec_valid``, ``rec_ready``, ``rec_data``
+     - in, out, in
+     - 1, 1, 128
+     - clk
+     - west
+     - hit record input
+   * - ``xlt_valid``, ``xlt_ready``, ``xlt_data``
+     - out, in, out
+     - 1, 1, 192
+     - clk
+     - east
+     - translated record output
+   * - ``fill_req_valid``, ``fill_req_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - north
+     - fill request handshake
+   * - ``fill_req_tag``, ``fill_req_addr``
+     - out
+     - 3, 44 (``[47:4]``)
+     - clk
+     - north
+     - tracker index and 16-byte-aligned request address
+   * - ``fill_rsp_valid``, ``fill_rsp_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - north
+     - fill response handshake
+   * - ``fill_rsp_tag``, ``fill_rsp_error``, ``fill_rsp_data``
+     - in
+     - 3, 1, 128
+     - clk
+     - north
+     - tag of the request answered, error flag, four entry words
+   * - ``node_in``
+     - in
+     - 528
+     - clk
+     - north
+     - node-return bus from traversal
+   * - ``node_out``
+     - out
+     - 528
+     - clk
+     - south
+     - node-return bus, ``node_in`` two cycles later, bit i directly below ``node_in[i]``
+   * - ``axi_*``
+     - in/out
+     - AXI4-Lite, 12-bit address, 32-bit data
+     - cfg_clk
+     - west
+     - configuration slave
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     -
+     - west
+     - scan shift enable and test mode, both 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - clk (chain 15 on cfg_clk)
+     - west
+     - scan chain ends
+
+Record fields
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``rec_data``
+     - Field
+   * - 39:0
+     - shader identifier
+   * - 63:40
+     - ray ID
+   * - 127:64
+     - payload
+
+Output fields
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``xlt_data``
+     - Field
+   * - 23:0
+     - ray ID, as received
+   * - 87:24
+     - payload, as received
+   * - 109:88
+     - entry address (bits 21:0 of the entry word)
+   * - 119:110
+     - descriptor index (bits 31:22 of the entry word)
+   * - 183:120
+     - descriptor at that index (bits 151:120 the low word, 183:152 the high word)
+   * - 184
+     - fill error: the record's fill returned ``fill_rsp_error``
+   * - 185
+     - tag parity error: a valid way of the record's set failed its parity check at the record's lookup
+   * - 186
+     - served by a fill: the record's lookup missed
+   * - 191:187
+     - identifier bits 13:9 (the five low tag bits), for the dispatcher's grouping
+
+When bit 184 is set, bits 183:88 are zero.
+
+Identifier mapping
+~~~~~~~~~~~~~~~~~~
+
+The fold is ``id[17:9] ^ id[26:18] ^ id[35:27] ^ {5'b0, id[39:36]}``. The index is ``id[8:0] ^ fold``, its bit 8 selects the bank and bits 7:0 the set. Identifiers with equal bank and set belong to one set. The tag is ``id[39:9]``, so tag and index give back the identifier.
+
+Fill port
+~~~~~~~~~
+
+A miss sends one fill request with ``fill_req_addr[47:4] = table_base[47:4] + id[39:2]``, the 16-byte group that holds four consecutive identifiers, and ``fill_req_tag`` the tracker index. The response is a single beat. ``fill_rsp_data[32k+31:32k]`` is the entry word of the identifier whose bits 1:0 equal k. Each entry word holds the entry address in bits 21:0 and the descriptor index in bits 31:22. Responses can return in any order and at any time after their request. A response whose tag names no outstanding request is accepted and dropped, and ``DROP_COUNT`` counts it. ``fill_rsp_ready`` is low while the block is in main reset and while an earlier response still waits to be written into the cache, so a responder must hold its response until it is taken.
+
+The fill responder must be reset together with ``rst_n``. A response to a request that was made before a main reset must never arrive after it, because the tag is reused.
+
+Behaviour
+---------
+
+Translation
+~~~~~~~~~~~
+
+A record accepted on ``rec_*`` leaves on ``xlt_*`` exactly once. Its ray ID and payload are copied. Its entry address, descriptor index and descriptor come from the cache on a hit and from the fill response on a miss. A record accepted at an edge with an empty window and a hit in the cache is presented at the sixth edge after (hit latency 6, against the limit of 7). With ``rec_valid`` always high, ``xlt_ready`` always high and only hits, one record leaves per cycle.
+
+Order
+~~~~~
+
+Records of one set leave in the order they were accepted. Records of different sets can leave in any order. A miss holds only the records of its own set, so hits to other sets pass it.
+
+Hits and misses
+~~~~~~~~~~~~~~~
+
+A lookup misses when the identifier is not in its set. That is so before the identifier's first install after a main reset or an invalidate, after its way has been chosen as victim by another install into its set (tree pseudo-LRU over four ways, invalid ways first), after a fill error (an erroneous response is never installed) and after a parity error on its way. A record accepted at least 12 cycles after the acceptance of the fill response that installed its identifier, with no invalidate, reset or eviction of that way since, hits. A record accepted earlier than that can either hit or be served by the stored fill word, and in both cases it carries that fill's entry word. A set that has received at most four distinct identifiers since the last reset or invalidate never evicts.
+
+Every miss of an identifier while a fill of it is outstanding merges into that fill, so at most one fill of an identifier is outstanding at a time. After a fill of an identifier has been installed, no further fill of it is requested until it has been evicted, invalidated or reset. The eight tracker entries give at most eight outstanding fills. A miss that finds all eight in use stops record acceptance until one frees, while the records already in the window keep leaving.
+
+Fill errors
+~~~~~~~~~~~
+
+Every record of identifier X accepted no later than the acceptance of an error response for X, and waiting for that fill, leaves with bit 184 set and bits 183:88 zero. A record of X accepted 12 cycles or more after it misses again and requests a new fill. A record of X accepted in between can do either.
+
+Parity
+~~~~~~
+
+The tag word holds even parity over tag bits 10:0, 21:11 and 30:22. While ``CTRL.parity_inject`` is set, every install writes parity bit 0 inverted. A lookup that reads such a way reports bit 185, treats the way as not hit and clears its valid bit, so the record misses and the identifier is fetched again. Lookups that read the set in the two cycles after the first one can report it as well.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - install against a lookup of the same set
+     - A lookup that reads the set before the install's write misses. If it is of the identifier being installed, it takes the word from that fill and no second fill is requested. A record of another identifier that hit a way the install evicts still carries its own correct word. A lookup after the write sees the new contents.
+   * - records of one identifier
+     - All misses of one identifier while its fill is outstanding share one request and leave in acceptance order with the same word.
+   * - two misses to one set
+     - Two tracker entries and two requests. The responses can return in either order. The two identifiers are installed in different ways. Records of the set leave in acceptance order, so records behind the first miss wait for its response even when the second returns first.
+   * - descriptor write against a read
+     - A record accepted after the ``B`` response of the ``DESC_COMMIT`` write carries the new descriptor. A record first presented on ``xlt_valid`` before the ``AW`` or ``W`` handshake of that write, whichever is later, carries the old one. A record in between carries the old or the new descriptor.
+   * - invalidate against records and fills in flight
+     - Records accepted before the command finish normally, and every outstanding fill is installed. Then every valid bit is cleared in one cycle. No record is accepted from the ``B`` response of the command until ``STATUS.invalidate_busy`` clears, and every lookup after that misses until its identifier is installed again.
+   * - table base write against misses in flight
+     - Each fill keeps the address computed when it was allocated. A record accepted before the ``W`` handshake of the ``BASE_HI`` write uses the old base, one accepted after its ``B`` response the new base. The main domain loads both words together, only while no fill is outstanding and no record is in the lookup stages, and stops record acceptance until then.
+   * - AXI accesses to one register
+     - Accesses are served one at a time. A read accepted after the ``B`` response of a write returns the written value. A read and a write offered in the same cycle to an idle slave are served write first.
+   * - unexpected fill response
+     - Accepted, dropped and counted in ``DROP_COUNT``. No record and no cache state changes.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+``xlt_ready`` can be low for any number of cycles. The block then holds ``xlt_valid`` and ``xlt_data`` and stops accepting records once the window is full. ``fill_req_ready`` can be low for any number of cycles, and the request is held with its tag and address unchanged.
+
+Registers
+---------
+
+The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of 32-bit words, and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored. ``axi_wstrb`` selects the byte lanes of read-write fields. A command bit, ``BASE_HI`` and ``DESC_COMMIT`` act on any write to them with a nonzero ``axi_wstrb``. Unmapped addresses answer SLVERR (``2'b10``) with read data 0 and change nothing. Writes to read-only registers are ignored and answer OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``enable``, bit 1 ``invalidate`` (write 1 to start, reads 0), bit 2 ``parity_inject``
+   * - 0x004
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 main-domain copy of ``enable``, bit 1 ``invalidate_busy``, bit 2 a fill is outstanding, bit 3 main domain in reset
+   * - 0x008
+     - ``BASE_LO``
+     - RW
+     - 0
+     - table base bits 31:4 in bits 31:4, bits 3:0 read 0
+   * - 0x00C
+     - ``BASE_HI``
+     - RW
+     - 0
+     - table base bits 47:32 in bits 15:0. A write commits ``BASE_HI`` and ``BASE_LO`` together as the new base.
+   * - 0x010
+     - ``DESC_INDEX``
+     - RW
+     - 0
+     - descriptor index in bits 9:0
+   * - 0x014
+     - ``DESC_DATA_LO``
+     - RW
+     - 0
+     - descriptor bits 31:0
+   * - 0x018
+     - ``DESC_DATA_HI``
+     - RW
+     - 0
+     - descriptor bits 63:32
+   * - 0x01C
+     - ``DESC_COMMIT``
+     - WO
+     -
+     - a write stores ``DESC_DATA_HI`` and ``DESC_DATA_LO`` at ``DESC_INDEX``, reads 0
+   * - 0x020
+     - ``HIT_COUNT``
+     - RO
+     - 0
+     - lookups that hit
+   * - 0x024
+     - ``MISS_COUNT``
+     - RO
+     - 0
+     - lookups that missed, merged ones included
+   * - 0x028
+     - ``FILL_COUNT``
+     - RO
+     - 0
+     - fill requests sent
+   * - 0x02C
+     - ``FILL_ERROR_COUNT``
+     - RO
+     - 0
+     - fill responses with ``fill_rsp_error``
+   * - 0x030
+     - ``STALL_COUNT``
+     - RO
+     - 0
+     - cycles in which acceptance was stopped by a full tracker
+   * - 0x034
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - fill responses dropped as unexpected
+
+The counters are 32 bits wide, wrap, and are cleared by the main reset. ``HIT_COUNT`` plus ``MISS_COUNT`` equals the number of records that have finished their lookup.
+
+The main domain works from its own copies of ``enable``, ``parity_inject`` and the table base. A write to ``CTRL``, ``BASE_HI`` or ``DESC_COMMIT`` is answered on ``B`` only after the main domain has taken it: for ``CTRL`` once the copies are loaded and a requested invalidate has started, for ``BASE_HI`` once the base copy is loaded, for ``DESC_COMMIT`` once the descriptor is written. While the main domain is out of reset a ``DESC_COMMIT`` or ``CTRL`` write is answered within 12 ``cfg_clk`` cycles of its later ``AW`` or ``W`` handshake. A ``BASE_HI`` write waits in addition for every outstanding fill to return. Other writes are answered in the cycle after both ``AW`` and ``W`` have been taken. No record is accepted while ``enable`` is 0.
+
+Resets
+------
+
+Each reset input is asynchronous. It passes a two-flop synchroniser in its own domain and then clears its logic synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n`` alone
+     - 8 ``clk`` cycles with ``clk`` running
+     - the lookup pipeline, window, tracker, valid and replacement state (the cache is empty), the counters, and the main-domain copies of ``enable``, ``parity_inject`` and the base
+     - the configuration registers and the descriptor table
+   * - ``cfg_rst_n`` alone
+     - 4 ``cfg_clk`` cycles with ``cfg_clk`` running
+     - the configuration registers and the AXI4-Lite slave, with any access in progress
+     - everything in the main domain, which goes on translating with its copies
+   * - both
+     - the longer of the two
+     - all of the above
+     - the descriptor table
+
+Records in the block when ``rst_n`` is asserted are lost. When ``rst_n`` ends, the main domain reloads its copies from the committed configuration values before it accepts any record, so a main reset alone keeps the block configured. After ``cfg_rst_n`` alone, ``CTRL`` reads 0 while ``STATUS`` bit 0 still shows the main-domain copy, and software must write the configuration again before relying on it.
+
+No port accepts a transfer while the logic behind it is in reset, and for at least the first two cycles of its clock after its reset input rises (the synchroniser). In that time ``rec_ready``, ``xlt_valid``, ``fill_req_valid`` and ``fill_rsp_ready`` are low for the main reset, and ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low for the configuration reset. A write to ``CTRL``, ``BASE_HI`` or ``DESC_COMMIT`` made while the main domain is in reset is answered once the main domain has left it. The descriptor table holds unknown contents until it is written.
+
+The node-return stages are in neither reset. ``node_out`` equals ``node_in`` of two cycles earlier at every cycle, through both resets, so ``node_out`` is known two cycles after ``clk`` starts with ``node_in`` known.
+
+Scan
+----
+
+With ``scan_mode`` high the reset synchronisers are bypassed and the macros are not written. With ``scan_en`` high every flop shifts from ``scan_in[k]`` to ``scan_out[k]`` along chain k. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``cfg_clk``. Both inputs must be 0 in functional use.

@@ -1,0 +1,243 @@
+Mrigal-SLC specification
+========================
+
+Mrigal-SLC is the shader-table linker cache of a GPU ray-tracing unit. It takes hit records from traversal, looks up each record's 40-bit compact shader identifier in a four-way cache of 2,048 entries, reads the entry's 64-bit descriptor from a driver-loaded table and sends the translated launch record east. A miss is fetched over the fill port while records of other sets keep flowing. The block is one flat hardened level in ASAP7, closed at 900 MHz with 20 SRAM macros. The GPU carries 96 copies, one per ray-tracing unit. What is seen at the ports and registers is given in the interface page, and the integration notes give what the surrounding logic must provide.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Main clock ``clk``
+     - 1.111 ns (900 MHz) at SS, 0.63 V, 100 C with 5% OCV; hold also at FF
+   * - Configuration clock ``cfg_clk``
+     - 2.222 ns, ``clk`` divided by two outside the block, synchronous and timed with ``clk``
+   * - Uncertainty
+     - setup 35 ps, hold 8 ps
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 10 ns
+   * - Port budgets, from the mean clock arrival at the port registers
+     - record input 445 ps, translated output 555 ps, fill port 500 ps each way, node-return bus 610 ps in and 555 ps out, AXI4-Lite 1.1 ns each way
+   * - Hit latency
+     - 6 cycles from acceptance to output with an empty window, against a limit of 7
+   * - Hit throughput
+     - one record per cycle
+   * - Vt mix
+     - SLVT at most 25% of cells, LVT unrestricted
+   * - Outline
+     - rectangle, 2:1 long east-west, 52% utilisation at RTL freeze
+   * - Signal routing
+     - M1 to M7
+   * - Static IR drop
+     - 2% per rail, with 1.4 mW per 256x34 or 256x32 macro and 2.2 mW per 256x64 macro
+
+Pipeline
+--------
+
+A record moves through seven registers. Each stage is one cycle, so a hit accepted at edge E0 is presented at E6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Work
+   * - A
+     - E0
+     - record accepted into the input register
+   * - H
+     - E1
+     - hash and bank select; the four tag and four entry macros of the bank read the set
+   * - C
+     - E2
+     - tag compare and parity beside the macros; the hit vector and the four entry words are registered
+   * - M
+     - E3
+     - way select, replacement and valid update, tracker match by identifier and by set; the result is written to the window
+   * - W
+     - E4
+     - the select loop picks the oldest eligible record into the issue register
+   * - D
+     - E5
+     - the descriptor macro reads the word
+   * - O
+     - E6
+     - the output register drives ``xlt_valid`` and ``xlt_data``; a two-entry skid buffer absorbs ``xlt_ready`` low
+
+The stage count was fixed before the reference RTL was tagged, because the restructuring proof compares outputs cycle by cycle from reset. Stage C is kept apart from M so that the macro outputs need not cross the die in the cycle of the compare. A macro output is used only in the cycle after its read, and every value that must outlive that cycle is registered.
+
+Records are accepted while the window has a free entry for every record in stages A to M, the main-domain ``enable`` copy is set, no invalidate or base load is pending and no tracker-full stall is in effect. Hits are never throttled before that point.
+
+Cache
+-----
+
+The identifier is split into a 31-bit tag (bits 39:9) and a 9-bit index. The index is bits 8:0 XORed with a fold of the tag (``id[17:9] ^ id[26:18] ^ id[35:27] ^ id[39:36]``), so tag and index together give back the identifier. Index bit 8 selects one of two banks and bits 7:0 one of 256 sets. A fill therefore stalls only lookups to its own bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Macros
+     - Macro
+     - Word
+   * - Tag banks
+     - 8 (2 banks x 4 ways)
+     - ``fakeram7_256x34`` (8.93 x 42 um)
+     - 31-bit tag and 3 even-parity bits over tag bits 10:0, 21:11 and 30:22
+   * - Entry banks
+     - 8 (2 banks x 4 ways)
+     - ``fakeram7_256x32`` (8.36 x 42 um)
+     - 22-bit entry address and 10-bit descriptor index
+   * - Descriptor table
+     - 4 (1,024 words, interleaved on index bits 1:0)
+     - ``fakeram_256x64`` (16.72 x 42 um)
+     - root-argument layout and register budget
+
+The macros are single-port with 218 ps clock-to-output and 50 ps setup and hold. Their timing view is typical only, so they carry a 10% derate in every corner. Each sits behind a wrapper (``slc_sram_tag``, ``slc_sram_entry``, ``slc_sram_desc``) that blocks writes in scan mode. The behavioural models follow the kit macro on reads, writes and idle cycles, with the output unknown after a cycle with the chip enable low, but a write replaces the word where the kit model ORs it into the old one.
+
+Valid bits and a 3-bit tree pseudo-LRU for each of the 512 sets are held in flops (3,584 flops). The victim choice at an install therefore sees every earlier install at once, and a reset or an invalidate clears the cache in one cycle without a walk of the tag macros. Invalid ways are chosen first. A lookup that finds a parity error on a valid way treats the way as not hit and clears its valid bit.
+
+Window and select loop
+----------------------
+
+The window holds ``WINDOW_DEPTH`` records (16, accepted range 12 to 20). Each entry holds the fields that reach the output, among them identifier bits 13:9, the entry word and status, its bank and set, its tracker index, a hold mask of one bit per tracker entry, a flag that the word is present, and a row of the age matrix.
+
+A miss holds every younger window record of its own set until its fill response has been accepted and its word delivered. Held records then issue oldest first, so records of one set leave in arrival order while records of other sets pass freely. A record entering the window is compared with the set of every tracker entry in the request or wait state, which fills its hold mask. The miss allocated at the previous edge is kept in the newest-miss register (valid, bank and set, tracker index) and compared with every window entry in the select cycle, so a record that entered behind it in the same set is held as well.
+
+The select loop is that compare, the eligibility of each entry, the oldest-eligible pick from the age matrix and the record mux into the issue register, all in one cycle. A second cycle would let a same-set record issue while its set is held. The hold match and the newest-miss register are kept in their own module (``slc_hold_match``). Each window entry keeps identifier bits 13:9 as live flops, because they reach the output status, and the later reordering change compares the newest miss against them.
+
+Miss tracker and fill port
+--------------------------
+
+The tracker has eight entries. Each holds the identifier, bank and set, the request address, the entry word and error flag once the response is in, and a state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - FREE
+     - unused
+     - a miss allocates it (lowest free index first)
+   * - REQUEST
+     - the fill request is waiting for ``fill_req_ready``
+     - the request is accepted
+   * - WAIT
+     - the request has been sent
+     - its response is accepted
+   * - INSTALL
+     - the word is held in the entry and waits for its macro write
+     - the write is made (an error response skips this state)
+   * - RETIRE
+     - the write is done
+     - three ``clk`` cycles have passed, stalled cycles included
+
+A miss whose identifier matches an entry in any state other than FREE merges into it. The request address is ``table_base[47:4] + id[39:2]``, computed once at allocation and kept in the entry, so a request held by ``fill_req_ready`` stays stable. Requests go out lowest index first. The response is one beat of four entry words, and the word selected by identifier bits 1:0 is installed.
+
+The word is broadcast when the response is accepted, not at the macro write. Window entries that wait on that tracker index take it, and every window entry clears its hold bit for that index. A record entering the window in the broadcast cycle takes the word if it merged into that index and has its hold bit for the index cleared whatever its identifier, because the broadcast that would clear it is already over. A record that matches an entry in INSTALL or RETIRE takes the stored word as it enters the window, so it neither requests a second fill nor waits for a broadcast that has passed. Hold bits are set only from entries in REQUEST or WAIT.
+
+The response waits in a one-entry install register, and ``fill_rsp_ready`` is low while it is full. The install takes its bank in a cycle when stage H is empty or reads the other bank and stage C is not reading that bank again during a stall. If no such cycle comes within four cycles the install is forced and the record in H waits one cycle. A stalled record in C whose bank was taken by an install reads its set again before it may advance. RETIRE lasts three cycles, which covers every record in H to M that read the bank before the write.
+
+A miss that finds no free entry stalls stages A to M until one frees. The records in H and C read their sets again, so stalled cycles count toward RETIRE and the stall cannot wait on itself.
+
+An error response is not installed. Its entry goes to RETIRE with the error flag set, and its records leave with the fill error bit and zero entry fields. A response whose tag names no entry in WAIT is accepted, dropped and counted.
+
+An invalidate stops record acceptance, lets every accepted record finish its lookup and every outstanding fill install and retire, and then clears every valid bit in one cycle, so no fill requested before the command is installed after it.
+
+Descriptor table
+----------------
+
+The four descriptor macros are read in stage D at the issued record's descriptor index. A committed descriptor write is made in a cycle when stage D does not read that macro. If no such cycle comes within four cycles, the issue register holds for one cycle and the write is forced. The main domain therefore finishes a write within six ``clk`` cycles of seeing the request, and the commit is answered on AXI within 12 ``cfg_clk`` cycles.
+
+Configuration
+-------------
+
+The AXI4-Lite slave and the configuration registers run on ``cfg_clk``. The main domain works from its own copies of ``enable``, ``parity_inject`` and the 48-bit table base. A request from ``cfg_clk`` to ``clk`` is a level that the main domain acknowledges (four-phase), so it is seen once whatever the phase of the two clocks, and its data are held in ``cfg_clk`` registers while the request is up. The crossings between the two clocks are synchronous and timed.
+
+The base is written as two words. Only the high-word write requests the load, and both words move to the main domain together. The main domain stops accepting records while a base load is pending and loads the copy only when no record is in stages A to M and no fill is outstanding. The AXI response of the high-word write comes after the load, so a further base write is held off until the previous one has been taken.
+
+Resets
+------
+
+Each reset input passes a two-flop synchroniser in its own domain and then clears its logic synchronously, because the ASAP7 scan flops have no asynchronous reset. ``scan_mode`` bypasses the synchronisers.
+
+``rst_n`` alone clears the pipeline, window, tracker, valid and replacement flops, counters and the main-domain configuration copies. When it ends the copies are reloaded from the committed configuration values before any record is accepted. The configuration registers and the descriptor table keep their contents. ``cfg_rst_n`` alone clears the configuration registers and the AXI4-Lite slave, drops any pending request to the main domain, and leaves the main domain translating with its copies. The node-return stages are in neither reset.
+
+The minimum length of ``rst_n`` is 8 ``clk`` cycles. Two cycles pass the synchroniser, one clears the logic, two let ``node_out`` become known with the clock running, and three more cover a pending four-phase handshake with ``cfg_clk``, whose edges come every second ``clk`` cycle. The minimum length of ``cfg_rst_n`` is 4 ``cfg_clk`` cycles, two for the synchroniser, one to clear the slave and one to drop a pending request that the main domain may be acknowledging.
+
+Node-return bus
+---------------
+
+The 528-bit bus enters on the north edge, passes two register stages (``node_stage1`` and ``node_stage2``) and leaves on the south edge two cycles later. The first stage is placed within 10 um of the north edge and the second within 10 um of the south edge, so the full cycle between them covers the crossing of the die. The bus pins occupy a band over the middle of the die, with ``node_out[i]`` directly below ``node_in[i]``, and the bus is routed vertically on M7, with M5 where M7 is full. The registers have no enable and no reset, because traversal cannot refuse a node.
+
+Floorplan
+---------
+
+The first outline is derived from area. The plan estimated about 10,300 scan flops at 0.3645 um2 (3,750 um2), 17,000 other cells at about 0.08 um2 (1,360 um2), 230 um2 of taps and 8,618 um2 of macros. At 52% utilisation that needs 26,850 um2 of core, so the core is 232 x 116 um (26,912 um2) in a die of 240 x 120 um, with a ring of 4 um east and west and 2 um north and south. Utilisation counts standard cells, taps and macros over the core. The outline is recomputed from the placed, scan-inserted netlist at RTL freeze, before timing repair, and fixed then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West edge, middle
+     - input register, hash, AXI4-Lite slave, clock and reset entry
+   * - North-west row
+     - bank 0 macros (4 tag, 4 entry) along the north edge
+   * - South-west row
+     - bank 1 macros along the south edge
+   * - West band, between the rows
+     - tag compare, way select, valid and replacement state
+   * - Centre, full height
+     - window, select loop and issue register, with the node-return band above on M7, stage 1 at the north edge and stage 2 at the south edge
+   * - North, centre-west
+     - miss tracker and fill port
+   * - East
+     - descriptor macros, two on the north edge and two on the south edge, with the output register between them at the east edge
+
+The macro pins are all on one vertical edge, so macros stand in pairs with their pin edges facing a shared channel of at least 10 um, flush with the core edge, with halos that leave rows of 14 um or more for taps. Soft blockages keep logic out of the channel mouths. Placement density in the window region is held below 65% so that the reordering change can be placed without moving the frozen design.
+
+Clocks and power
+----------------
+
+``clk`` enters at the middle of the west edge and a trunk carries it to the centre of the die. The macro clock pins are moved onto the register tree after the tree is built. ``cfg_clk`` gets its own tree, whose root is delayed to match the mean insertion of ``clk`` within 20 ps. Clock gates are ICG cells behind the ``slc_clock_gate`` wrapper, with ``scan_en`` on the test enable, for the window entries, tracker entries, replacement-state groups and configuration registers.
+
+The grid has M1 rails, M5 and M6 straps, M7 straps outside the node-return band, and an M8 and M9 mesh whose M9 straps are the supply pins. Power is estimated at 31.2 mW in the macros plus about 25 mW of logic, so 2% of the rail is the static drop limit.
+
+Test
+----
+
+Every flop is a scan flop. There are 16 chains, 15 on ``clk`` and one on ``cfg_clk``, so no chain crosses clocks, and no chain ends on a synchroniser's first stage. ``scan_mode`` bypasses the reset synchronisers and blocks macro writes during shift. No spare flops are inserted. The four flops of the reordering change join existing clock leaves and scan chains.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (plan estimate)
+   * - Window, 16 entries, and select loop
+     - 8,000
+   * - Valid and replacement state, 512 sets
+     - 7,500
+   * - Lookup pipeline, compare, way select
+     - 3,500
+   * - Miss tracker and fill port
+     - 3,000
+   * - Node-return stages
+     - 1,200
+   * - Issue, descriptor and output stages
+     - 1,200
+   * - AXI4-Lite slave, counters, descriptor writes
+     - 2,500
+   * - Resets, scan and clock gates
+     - 400
+   * - Total
+     - 27,300
+
+The planned size of the block is about 48,000 cells. The first synthesis counts the cells, and ``WINDOW_DEPTH`` is then set within 12 to 20 to come nearest to that figure while the select loop still closes in one cycle. No logic is added to reach a size.
