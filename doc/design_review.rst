@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements, and a second reading of the plan followed later. Each row gives a failing case found, its severity, the fix now in the specification or the reason for none, and the run or test that covers it. Bench runs are named by their ``+test=`` argument, the Murphi models by their file.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Label
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Nine records with nine identifiers from reset. The ninth misses with all eight tracker entries busy and stalls A to M, and each entry's retire counted only advancing cycles, so no entry ever freed.
+     - high
+     - Retire lasts three clock cycles, stalled ones included, and the records in H and C read their sets again.
+     - ``slc_pipeline.m``, ``slc_messages.m``, bench ``tracker``
+   * - O2
+     - X misses and Y merges. While the response waits in the install register, a record of the same set enters with no hold bit and leaves ahead of X and Y.
+     - high
+     - The word is broadcast and hold bits cleared when the response is accepted. A record entering in that cycle takes the word from the broadcast, later ones the stored word.
+     - ``slc_pipeline.m``, bench ``install``
+   * - O3
+     - Under a stream of one shader, stage D reads the same descriptor macro every cycle, so a descriptor write that waits for a free cycle never happens.
+     - medium
+     - After four cycles the issue register holds one cycle and the write is forced. The commit is answered within 12 ``cfg_clk`` cycles.
+     - bench ``config``
+   * - O4
+     - A record held by ``xlt_ready`` low relied on a macro output, which is unknown after an idle cycle and changes on a write.
+     - medium
+     - Macro outputs are used only in the cycle after the read and captured into the output stage, with a two-entry skid buffer.
+     - bench ``backpressure``
+   * - L1
+     - Identifier X installs at edge I. Record R of X read the bank at I-1, misses, merges and enters the window after the broadcast, so it waits for ever or takes another identifier's word.
+     - high
+     - The tracker entry keeps the word through install and retire, a matching record takes it at window entry, and hold bits come only from entries in request or wait.
+     - ``slc_pipeline.m``, bench ``install``
+   * - L2
+     - A fill outstanding on tag 0 is cleared by ``rst_n``, a new miss reuses tag 0 and receives the old response. An invalidate walk cleared a set before a pending fill installed into it.
+     - high
+     - The fill responder must be reset with ``rst_n``. An invalidate lets every outstanding fill install and retire, then clears the valid bits in one cycle.
+     - ``slc_messages.m``, bench ``errors``, ``main_reset``, ``misses``
+   * - L3
+     - ``cfg_rst_n`` cleared the base under misses in flight, and a request held by ``fill_req_ready`` changed its address while valid. A base written as two words could be used half-written.
+     - high
+     - Each tracker entry keeps its request address. The main domain works from copies loaded by a handshake, and the base copy changes only with no fill outstanding.
+     - bench ``cfg_reset`` with a request stability assertion in every run
+   * - L4
+     - One reading of the plan dropped the node-return bus contents during ``rst_n``, though traversal cannot refuse a node.
+     - high
+     - The stages are in neither reset, and the minimum ``rst_n`` covers two cycles with the clock running.
+     - bench ``main_reset``, ``both_reset``, four-state simulation
+   * - L5
+     - Reserving a tracker entry for every record in flight ran a hit stream at two thirds of a record per cycle with six entries busy.
+     - medium
+     - No reservation. A miss that finds the tracker full stalls A to M until an entry frees.
+     - bench ``tracker``
+   * - B1
+     - With one in-order input register, a fill install stalled lookups to both banks.
+     - high
+     - The response waits in an install register and takes its bank when H is empty or reads the other bank, forced after four cycles.
+     - bench ``install``
+   * - B2
+     - Adding a stage after the reference is tagged changes ``xlt_valid`` by a cycle, and the restructuring proof must fail.
+     - high
+     - The stage count was fixed at the reference, with C split from M (latency 6 against 7).
+     - bench ``workload`` (latency figure), restructuring proof
+   * - B3
+     - Window depth could not bring the count near 48,000, and the area per cell ignored scan flops.
+     - medium
+     - The depth is set within 12 to 20 from the first synthesis while the select loop closes, and the outline is derived from area.
+     - first synthesis cell table and placed timing
+   * - B4
+     - A 236 x 120 um die is 1.97:1, and utilisation left out the taps.
+     - medium
+     - Core 232 x 116 um in a 240 x 120 um die, with cells, taps and macros counted.
+     - floorplan check in CI
+   * - B5
+     - Two misses to an empty set both saw four invalid ways and installed into way 0.
+     - medium
+     - Valid bits and replacement state are flops, so every install is seen at once, and the macro models overwrite.
+     - bench ``misses``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Label
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The base changes from 0x0001_0000_0000 to 0x0002_8000_0000 while records flow, low word first. With the tracker empty, a handshake after the low-word write would load 0x0001_8000_0000 and a miss would fetch from it.
+     - high
+     - Only the high-word write requests the load, both words move together, and the AXI response comes after the load, so a further base write waits.
+     - bench ``config``
+   * - R2
+     - Nothing after stage M read identifier bits 39:5, so synthesis removed the window's tag bits that the reordering change compares, and the change would need 64 more flops than its four.
+     - medium
+     - The output status carries identifier bits 13:9 in place of bits 4:0, so every window entry keeps the low tag bits as live flops.
+     - every bench run checks the status field
+   * - R3
+     - The tracker is full and a cached record P of bank 0 waits in C. An install of bank 0 took the bank in the cycle of P's repeated read, so P compared tags against a write's output.
+     - high
+     - Stage C's repeated read takes part in the install arbitration, and after an install takes the bank, C reads its set again before it advances.
+     - ``slc_pipeline.m``, bench ``tracker``
+   * - R4
+     - A hit of set S entered the window in the cycle of tracker entry 3's broadcast and got hold bit 3, which nothing cleared, so it stayed held and later records of S overtook it.
+     - high
+     - A record entering in the broadcast cycle has its hold bit for the broadcasting index cleared whatever its identifier.
+     - ``slc_pipeline.m``, bench ``install``
+   * - R5
+     - No reset initialised the main-domain copies of enable and base, and clearing them with ``rst_n`` alone would leave ``rec_ready`` low with the configuration still set.
+     - high
+     - ``rst_n`` clears the copies, and when it ends they are reloaded from the committed configuration before any record is accepted.
+     - bench ``main_reset``
