@@ -246,7 +246,7 @@ The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of 32-bit 
      - ``STATUS``
      - RO
      -
-     - bit 0 main-domain copy of ``enable``, bit 1 ``invalidate_busy``, bit 2 a fill is outstanding, bit 3 main domain in reset
+     - bit 0 main-domain copy of ``enable``, bit 1 ``invalidate_busy``, bit 2 some tracker entry is in use (a fill outstanding or still being installed), bit 3 main domain in reset
    * - 0x008
      - ``BASE_LO``
      - RW
@@ -310,7 +310,9 @@ The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of 32-bit 
 
 The counters are 32 bits wide, wrap, and are cleared by the main reset. ``HIT_COUNT`` plus ``MISS_COUNT`` equals the number of records that have finished their lookup.
 
-The main domain works from its own copies of ``enable``, ``parity_inject`` and the table base. A write to ``CTRL``, ``BASE_HI`` or ``DESC_COMMIT`` is answered on ``B`` only after the main domain has taken it: for ``CTRL`` once the copies are loaded and a requested invalidate has started, for ``BASE_HI`` once the base copy is loaded, for ``DESC_COMMIT`` once the descriptor is written. While the main domain is out of reset a ``DESC_COMMIT`` or ``CTRL`` write is answered within 12 ``cfg_clk`` cycles of its later ``AW`` or ``W`` handshake. A ``BASE_HI`` write waits in addition for every outstanding fill to return. Other writes are answered in the cycle after both ``AW`` and ``W`` have been taken. No record is accepted while ``enable`` is 0.
+The main domain works from its own copies of ``enable``, ``parity_inject`` and the table base. A write to ``CTRL``, ``BASE_HI`` or ``DESC_COMMIT`` is answered on ``B`` only after the main domain has taken it: for ``CTRL`` once the copies are loaded and a requested invalidate has started, for ``BASE_HI`` once the base copy is loaded, for ``DESC_COMMIT`` once the descriptor is written. While the main domain is out of reset a ``DESC_COMMIT`` or ``CTRL`` write is answered within 12 ``cfg_clk`` cycles of its later ``AW`` or ``W`` handshake. A ``BASE_HI`` write waits in addition for every outstanding fill to return. For other writes the register changes, and ``axi_bvalid`` rises, at the first ``cfg_clk`` edge after the later of the ``AW`` and ``W`` handshakes, so the ``B`` handshake can come at the second edge after it. No record is accepted while ``enable`` is 0.
+
+The slave serves one access at a time. While idle it holds ``axi_awready`` and ``axi_wready`` high and ``axi_arready`` low. ``axi_arready`` rises in the cycle after ``axi_arvalid`` is seen with neither ``axi_awvalid`` nor ``axi_wvalid``, so a write offered together with a read goes first. Read data are taken at the ``AR`` handshake and ``axi_rvalid`` rises at that edge. Every ready stays low from the first accepted channel of an access until its ``B`` or ``R`` handshake. An access in progress when ``cfg_rst_n`` is asserted is dropped without a response, so the AXI master must be reset with ``cfg_rst_n``. ``STATUS`` bit 1 reads 1 from the ``B`` response of an invalidating write until the invalidate has finished, and an invalidate requested while one runs is merged into it.
 
 Resets
 ------

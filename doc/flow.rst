@@ -1,0 +1,183 @@
+Implementation flow
+===================
+
+The block is implemented flat by the team's own Yosys and OpenROAD scripts under ``flow/``, one script per stage, driven by the ``Makefile`` at the repository root. Each stage reads the checkpoint of the stage before it and writes its own under ``build/flow/``, with short reports under ``build/flow/reports/`` and the tool log under ``build/flow/logs/``. Settings are kept in ``flow/settings.tcl``, grouped by stage, and every script sources it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Reads
+     - Writes
+     - Time on the design
+   * - ``make synth``
+     - ``flow/scripts/synth.tcl``
+     - RTL named in ``design.json``
+     - ``1_synth.v``
+     - 1 min
+   * - ``make floorplan``
+     - ``floorplan.tcl`` with ``scan_swap.tcl``, ``macros.tcl``, ``pins.tcl``, ``regions.tcl``
+     - ``1_synth.v``
+     - ``2_floorplan.odb``
+     - 0.5 min
+   * - ``make pdn``
+     - ``pdn.tcl``
+     - ``2_floorplan.odb``
+     - ``3_pdn.odb``
+     - 0.5 min
+   * - ``make place``
+     - ``place.tcl`` with ``scan_stitch.tcl``
+     - ``3_pdn.odb``
+     - ``4_place.odb``
+     - 3 min
+   * - ``make flow-check``
+     - ``scripts/flow_check.tcl`` and ``scripts/vt_mix.tcl``
+     - ``4_place.odb`` (or ``CHECK_INPUT``, a database or a DEF)
+     - pass or fail by item
+     - 10 s
+
+Times are wall-clock figures at ``NUM_THREADS=4``, the default. A stage reruns when the content of one of its inputs changes, not its date. Each stage has a stamp file (``build/flow/NAME.inputs``) that holds the SHA-256 of its scripts, settings, constraints and the previous checkpoint, and the stamp is rewritten only when a hash differs. The Liberty files are decompressed at run time into ``build/flow/lib/``, because ABC reads no compressed Liberty.
+
+Synthesis
+---------
+
+The RTL is read by ``read_slang`` with its hierarchy kept. Modules above 1,000 gate equivalents stay separate through mapping, so that ``synth_stat.txt`` gives the cells, flops and area of each module, and the netlist is flattened before it is written. Flops take the names of the registers they hold (``u_node_return.node_stage1[5]_reg``), because the cells are renamed from their wires before any purge leaves only port names.
+
+Mapping is for the slow corner (SS, 0.63 V, 100 C), LVT only, with ABC driven by a delay target of 1,111 ps. The stock adder map is not used, since its full-adder cells are slow at this size. Flops are mapped to ``DFFHQNx1``. ``DFFHQx4`` is excluded, because it has no scan twin, as are the small ``xp`` cells. The RTL's clock gates (``slc_clock_gate``, an RVT ``ICGx1`` instance) are kept as they are.
+
+Floorplan
+---------
+
+The outline follows from area. The first outline is a core of 232 x 116 um in a die of 240 x 120 um, with a ring of 4 um east and west and 2 um north and south. The core is snapped to the site grid (0.054 x 0.27 um), which gives 231.93 x 115.83 um. The floorplan stage also writes the outline that the synthesized area would need at 52% utilisation to ``floorplan_outline.txt``:
+
+.. math::
+
+   A_{core} = \frac{A_{macros} + A_{cells} + A_{scan} + A_{taps}}{0.52}, \qquad W = \sqrt{2 A_{core}}, \qquad H = W / 2
+
+where the scan term is the area added by swapping each ``DFFHQNx1`` (0.2916 um2) for ``SDFHx1`` (0.3645 um2). Setting ``outline_from_utilisation`` to 1 makes the floorplan use that outline.
+
+Every flop is swapped for the scan flop of the same drive by ``scan_swap.tcl``. Its ``SE`` goes to ``scan_en``, and its ``SI`` is looped to its own ``QN`` until the chains are stitched.
+
+Macros are found by name (``*u_tag_b<bank>_w<way>*``, ``*u_entry_b<bank>_w<way>*``, ``*u_desc_<n>*``) and placed by rule. The pins of every macro lie on one vertical M4 edge, so the macros stand in pairs whose pin edges face a shared channel of 10 um, the left macro of each pair mirrored. Bank 0 runs along the north edge and bank 1 along the south edge, from the west edge, with the tag and entry macros of one way in each pair. The descriptor macros form one pair on each edge, flush with the east edge. In the south row both macros of a pair are also mirrored top to bottom, so that the read data pins lie next to the channel mouth in both rows. Every macro is flush with its core edge, so no row sliver is left beside it. Rows shorter than 14 um are removed, so the channels carry no cells and every remaining row can hold a tap. Rows are also cut over 6 um below (or above) each channel mouth to keep the macro pins reachable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West, between the macro rows
+     - ``scan_*``, ``axi_*``, then ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n`` in the middle, then ``rec_*``
+     - M4, M6
+   * - East, between the descriptor pairs
+     - ``xlt_*``
+     - M4, M6
+   * - North
+     - ``fill_*`` west of the node band, ``node_in[527:0]``
+     - M5, M7
+   * - South
+     - ``node_out[527:0]``
+     - M7
+
+The node band lies in the gap between the bank rows and the descriptor pairs. Bit i of ``node_in`` and of ``node_out`` stand on the same M7 track, every other track from bit 0 in the west (pitch 0.128 um, 67.6 um for 528 bits). The node-return registers (``*node_stage1*``, ``*node_stage2*``) are held by exclusive fences that reach 10 um from the north and south core edges under the band.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width and pitch (um)
+   * - M1, M2
+     - rails on the cell rows
+     - 0.018
+   * - M5, M6
+     - straps
+     - 0.12 and 0.288 at 5.4
+   * - M7
+     - straps, none over the node band
+     - 0.544 at 10.8
+   * - M8, M9
+     - mesh, M9 straps are the supply pins
+     - 1.6 at 21.6
+
+A temporary M7 obstruction over the node band keeps the M7 straps out of it, and it is removed once the grid is built, so signal routing can use the band. The M6 to M7 vias are spread with a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias with 0.114 um, because pdngen's default arrays break the via spacing rules. Each macro gets its own grid of M5 straps at 2.16 um, connected down to its M4 supply bars and up to the core M6 straps. Taps (``TAPCELL_ASAP7_75t_L``) stand at the row ends and every 25 um.
+
+Placement
+---------
+
+Placement runs at the slow corner with the 5% derates of the constraints. Global placement is timing driven at a target density of 0.60. The chains are then stitched by location by ``scan_stitch.tcl``: the flops of each clock are ordered in a serpentine over columns of 10 um, and the ``clk`` order is cut into 15 chains of equal length, while chain 15 holds every ``cfg_clk`` flop. A chain that would end on a synchroniser's first stage swaps its last two flops. ``scan_out[k]``, tied low in the RTL, is driven from the last flop of chain k. Tie cells are then spread, every port gets a buffer, and ``repair_design``, ``repair_timing`` and detailed placement follow.
+
+The flow reads ``constraints/func.sdc`` with ``::flow_scan_free`` set, which leaves ``scan_en`` and ``scan_mode`` free, so that shift paths also get hold repair once the clock tree is built. After the tree the same file is read again with ``::clock_tree_built`` set, and port budgets then count from the mean clock arrival.
+
+Settings by stage
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Value
+   * - Synthesis
+     - delay target, Vt
+     - 1,111 ps, LVT
+   * - Floorplan
+     - target utilisation, aspect ratio
+     - 52%, 2:1
+   * - Floorplan
+     - macro channel, halo, mouth
+     - 10 um, 1 um, 6 um
+   * - Floorplan
+     - shortest row, tap spacing
+     - 14 um, 25 um
+   * - Floorplan
+     - node stage depth, window density limit
+     - 10 um, 65%
+   * - Placement
+     - target density, Vt
+     - 0.60, LVT with SLVT for repair (at most 25% of cells)
+   * - Routing
+     - signal layers, clock layers
+     - M2 to M7, M4 to M7
+
+Floorplan and scan check
+------------------------
+
+``make flow-check`` holds the placed database, or a DEF given as ``CHECK_INPUT``, and the flow settings to the floorplan and scan targets. Each item prints PASS or FAIL, and the target fails if any item fails or the check cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - ``utilisation``
+     - cells, taps and macros over the core within one point of 52%
+   * - ``outline``
+     - die 2:1
+   * - ``macro_edges``
+     - 20 macros, each flush with the north or south core edge
+   * - ``macro_facing``
+     - pins on one edge, facing a macro whose pins face back across at least 10 um
+   * - ``keepouts``
+     - no cell in a macro halo, no row under 14 um
+   * - ``pin_sides``
+     - each port group on its edge
+   * - ``node_pins``
+     - 528 bits, ``node_out[i]`` at the x of ``node_in[i]``, ascending, band in the middle third
+   * - ``node_stage1``, ``node_stage2``
+     - every stage flop within 10 um of its edge
+   * - ``window_density``
+     - cell area over row area between the bank rows and the descriptor pairs below 65%
+   * - ``scan_chains``
+     - 16 chains from ``scan_in[k]`` to ``scan_out[k]``, one clock each (``clk`` for 0 to 14, ``cfg_clk`` for 15), covering every scan flop, none ending on a synchroniser's first stage
+   * - ``routing_layers``
+     - M2 to M7 in the settings
+   * - ``slvt_share``
+     - SLVT at most 25% of the standard cells

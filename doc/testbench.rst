@@ -1,0 +1,138 @@
+Testbench
+=========
+
+The top-level testbench ``slc_tb`` drives ``mrigal_slc`` (instance ``dut``, default parameters) at its ports and checks every transfer against a transaction-level reference model. It is written from the interface page and knows nothing of the internal structure. Verilator 5 builds it with ``--binary --timing``. Every run starts from the state the simulator gives the flops and memories, drives random values on every input for 10 to 30 cycles, applies both resets together at their minimum length (8 ``clk`` cycles), loads the table base, 64 descriptors and ``CTRL.enable``, and then runs its test. A run ends with ``BENCH PASS`` only when no check failed, at least one record was checked, and every accepted record has left.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/slc_tb.sv``
+     - clocks, resets, record source, output sink, node-return check, watchdog and the tests
+   * - ``tb/slc_ref_model.sv``
+     - reference model, a passive monitor of every port
+   * - ``tb/slc_fill_responder.sv``
+     - fill responder: delayed, out-of-order, held, erroring and unexpected responses
+   * - ``tb/slc_axi_master.sv``
+     - AXI4-Lite master with address and data skew, write response back-pressure and abort on the configuration reset
+   * - ``tb/slc_bench_pkg.sv``
+     - register map, identifier mapping and the fill data pattern
+
+``cfg_clk`` is made in the same process as ``clk`` and toggles on every rising edge of ``clk``. The AXI4-Lite master changes its outputs 50 ps after the edge, because a task that resumes on an edge can otherwise run before the logic it drives. Stimulus uses its own random generator seeded from ``+seed``, so a run does not depend on ``$urandom``.
+
+Every fill response carries a serial number in the entry address of each of its four words (bits 21:2 the serial, bits 1:0 the lane), and a descriptor index taken from the 64 loaded ones. An output word therefore names the response it came from, and the model can tell which fill served a record.
+
+Reference model
+---------------
+
+The model watches the ports and keeps the accepted records, the fill requests and responses, the configuration registers as software sees them, versions of the main-domain copies of ``enable``, ``parity_inject`` and the table base, and versions of every descriptor. Each version holds the handshake that started its write and the ``B`` response that ended it, so a value is allowed for a record when the timing rules of the interface page allow it, and never otherwise. For each output transfer it checks the following.
+
+- The record was accepted and has not left before, and it is the oldest record of its set still in the block.
+- Ray ID, payload and bits 191:187 are as received.
+- The entry word is lane ``id[1:0]`` of an accepted, error-free response to a fill of that identifier made since the last main reset or invalidate, and no older than the word of an earlier record of the identifier.
+- A record accepted 12 or more cycles after a good install of its identifier, in a set that has received at most four identifiers since the last clear, hits with that word.
+- A hit is presented after its fill response was accepted. A record accepted four or more cycles before the response, with the tracker not possibly full, reports bit 186.
+- A record accepted while a fill of its identifier is outstanding merges into it, unless the tracker may be full.
+- Bit 184 appears only within 12 cycles of an error response for the identifier, with bits 183:88 zero and bit 186 set.
+- Bit 185 appears only in a set holding a way written while ``parity_inject`` was set, and is reported by the first lookup 12 or more cycles after that install.
+- The descriptor is a value that the descriptor write rules allow at the record's acceptance and first presentation.
+
+The tracker counts as possibly full when the tags in use, plus fills answered in the last 10 cycles, plus pending records that could still allocate, reach eight. While it is, the model accepts any lookup time, because the stalled stages read their sets again.
+
+It also checks that a fill request names a pending miss of an identifier with no fill outstanding and no good install, at the address from an allowed base, and that its tag is free. It checks that the request and ``xlt_*`` hold valid and data until the transfer, that ``B`` and ``R`` hold theirs, and the response codes and read data of every register. Counters are compared exactly when the block has been idle for 20 cycles, ``STALL_COUNT`` only against the stalls that were possible. Records accepted from the ``B`` of an invalidate until its fills have returned are failures. ``node_out`` is compared with ``node_in`` of two cycles earlier at every edge from the third, through every reset.
+
+During a main reset, from the fourth edge after ``rst_n`` falls to the second edge after it rises, ``rec_ready``, ``xlt_valid``, ``fill_req_valid`` and ``fill_rsp_ready`` must be low. The same holds for ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` over the configuration reset, counted in ``cfg_clk`` edges. The record source and the fill responder keep offering transfers through the resets. Records in the block when the main reset takes effect are dropped from the expected set.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Checks
+     - Findings and cases
+   * - ``+test=workload``
+     - hit latency with an empty window on both banks, a warmed 4,000-record all-hit stream, then 3,000 records with 12% misses, ``xlt_ready`` at 85%, ``fill_req_ready`` at 80% and descriptor writes
+     - B2, power activity
+   * - ``+test=misses``
+     - two misses to one empty set answered in reverse order, four misses to one set, merges, two identifiers of one 16-byte group, hits passing held misses, random out-of-order fills, eviction with six identifiers a set
+     - B5
+   * - ``+test=tracker``
+     - twelve distinct misses from a cold cache with fills held, ``STALL_COUNT``, a stall with records of a held fill behind it while that fill installs, hit rate with seven fills outstanding
+     - O1, L5
+   * - ``+test=install``
+     - hit rate while eight held fills return into both banks during an alternating hit stream, then records of the missing identifier, of its set and of other sets in every cycle around its response (12 offsets, 4 patterns)
+     - B1, L1, O2
+   * - ``+test=errors``
+     - error responses with records of the identifier around them, random errors, unexpected responses quiet and under traffic, tag parity injection, invalidate with fills outstanding and with none
+     - L2
+   * - ``+test=backpressure``
+     - random ``xlt_ready`` and ``fill_req_ready`` with descriptor writes, ``xlt_ready`` low for 300 cycles, one identifier at full rate while its descriptor is rewritten 16 times
+     - O3, O4
+   * - ``+test=config``
+     - reset values, byte strobes, read-only and unmapped addresses, read and write in one cycle, descriptor loads with ``axi_bready`` low at random, ``enable`` cleared under traffic, table base written as two words while hits flow, ``BASE_HI`` with a fill outstanding, ``DESC_COMMIT`` without strobes
+     -
+   * - ``+test=main_reset``
+     - ``rst_n`` alone in mid-traffic with fills outstanding, ``STATUS`` during a long reset, and a sweep of the reset over every cycle of ``CTRL``, ``DESC_COMMIT`` and ``BASE_HI`` writes; ``rec_ready`` must return without a register write
+     - L2, L4
+   * - ``+test=cfg_reset``
+     - ``cfg_rst_n`` alone with fill requests held by ``fill_req_ready``, registers and ``STATUS`` after it, and the same sweep; a write is offered before the reset ends
+     - L3, L4
+   * - ``+test=both_reset``
+     - both resets together in mid-traffic and over the same sweep
+     - L4
+   * - ``+test=random +seed=1``
+     - 40 episodes of random traffic and knobs with resets, invalidates, base changes, descriptor writes, errors, unexpected responses and eviction pools
+     - all
+   * - ``+test=random +seed=2``
+     - the same with other choices
+     - all
+
+Each run takes well under a second of Verilator time on the full design. The options ``+debug``, ``+gap_log`` and ``+trace_from=N +trace_to=M`` print port events for triage.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``hit_latency_cycles``
+     - workload
+     - edges from acceptance to presentation of a hit with an empty window, required to be 6
+   * - ``hit_throughput_pct``
+     - workload
+     - 100 x records delivered / cycles from the first to the last output of the all-hit stream
+   * - ``hit_phase_start_ns``, ``hit_phase_end_ns``
+     - workload
+     - time of the all-hit stream, for a power window
+   * - ``tracker_busy_hit_rate_pct``
+     - tracker
+     - the same rate with seven fills outstanding, required to be 100
+   * - ``install_hit_rate_pct``
+     - install
+     - the lowest rate over three streams with eight fills returning, required to be 100
+   * - ``desc_commit_cycles_max``
+     - backpressure
+     - longest ``DESC_COMMIT`` answer in ``cfg_clk`` cycles, limited to 12
+   * - ``cycles``
+     - every run
+     - length of the run
+
+Known weaknesses
+----------------
+
+- The victim among four valid ways is not predicted. In a set that has received more than four identifiers, a lookup may miss at any time, and only the word, order and fill rules are checked there.
+- Bit 185 is checked only for one bad way at a time in a set, with ``parity_inject`` changed while the block is idle.
+- The lookup time of a record is taken to be at most four cycles after acceptance while the tracker cannot be full. Under a possible stall, hit or miss around an install is not judged.
+- ``STALL_COUNT`` is checked only for being zero when no stall was possible, nonzero after the cold-cache stall, and no larger than the cycles since reset. ``STATUS.invalidate_busy`` is not required to clear within a bound.
+- Reserved register bits are not checked, and unexpected responses carry no error flag, so whether ``FILL_ERROR_COUNT`` counts them is left open.
+- ``axi_rready`` is always high, and ``axi_bready`` is held low at random only while the config run loads its descriptors.
+- Scan is not exercised; ``scan_en``, ``scan_mode`` and ``scan_in`` are tied to 0.

@@ -1,0 +1,31 @@
+source flow/scripts/load.tcl
+read_db $::env(FLOW_INPUT)
+set ::flow_scan_free 1
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $place_dont_use
+# RVT cells are loaded only for the RTL's clock gates
+set_dont_use [get_lib_cells -filter "name !~ ICG*" */*_ASAP7_75t_R]
+
+# global placement at the slow corner, then scan by location
+global_placement -timing_driven -density $place_density
+source flow/scripts/scan_stitch.tcl
+repair_tie_fanout -separation 1 [join $tie_hi /]
+repair_tie_fanout -separation 1 [join $tie_lo /]
+
+# port buffers and electrical repair
+buffer_ports -inputs -outputs
+repair_design
+
+# setup repair, then legal placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max > $reports/place_timing.txt
+report_tns >> $reports/place_timing.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $reports/place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+tee -file $reports/place_area.txt -quiet {report_design_area}
+report_cell_usage -file $reports/place_cells.txt
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,1658 @@
+`timescale 1ns/1ps
+
+module slc_tb;
+  import slc_bench_pkg::*;
+
+  real period_ns;
+  int seed;
+  string test;
+  int max_cycles;
+
+  logic clk;
+  logic cfg_clk;
+  logic rst_n;
+  logic cfg_rst_n;
+  int cycle;
+
+  logic         rec_valid;
+  logic         rec_ready;
+  logic [127:0] rec_data;
+  logic         xlt_valid;
+  logic         xlt_ready;
+  logic [191:0] xlt_data;
+  logic         fill_req_valid;
+  logic         fill_req_ready;
+  logic [2:0]   fill_req_tag;
+  logic [47:4]  fill_req_addr;
+  logic         fill_rsp_valid;
+  logic         fill_rsp_ready;
+  logic [2:0]   fill_rsp_tag;
+  logic         fill_rsp_error;
+  logic [127:0] fill_rsp_data;
+  logic [527:0] node_in;
+  logic [527:0] node_out;
+  logic [11:0]  axi_awaddr;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [11:0]  axi_araddr;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [15:0]  scan_out;
+
+  // stimulus knobs
+  bit         chaos;
+  int         rec_gap_pct;
+  int         xlt_ready_pct;
+  int         req_ready_pct;
+  int         delay_min;
+  int         delay_max;
+  int         error_pct;
+  bit         hold;
+  logic [7:0] release_mask;
+  logic [7:0] error_mask;
+  int         unexpected_wanted;
+
+  logic [7:0]  pend_mask;
+  logic [47:4] pend_addr [8];
+  int          fill_requests;
+  int          fill_responses;
+  int          unexpected_sent;
+
+  mrigal_slc dut (
+    .clk            (clk),
+    .cfg_clk        (cfg_clk),
+    .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .xlt_valid      (xlt_valid),
+    .xlt_ready      (xlt_ready),
+    .xlt_data       (xlt_data),
+    .fill_req_valid (fill_req_valid),
+    .fill_req_ready (fill_req_ready),
+    .fill_req_tag   (fill_req_tag),
+    .fill_req_addr  (fill_req_addr),
+    .fill_rsp_valid (fill_rsp_valid),
+    .fill_rsp_ready (fill_rsp_ready),
+    .fill_rsp_tag   (fill_rsp_tag),
+    .fill_rsp_error (fill_rsp_error),
+    .fill_rsp_data  (fill_rsp_data),
+    .node_in        (node_in),
+    .node_out       (node_out),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_araddr     (axi_araddr),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out)
+  );
+
+  slc_fill_responder fill (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cycle             (cycle),
+    .chaos             (chaos),
+    .fill_req_valid    (fill_req_valid),
+    .fill_req_ready    (fill_req_ready),
+    .fill_req_tag      (fill_req_tag),
+    .fill_req_addr     (fill_req_addr),
+    .fill_rsp_valid    (fill_rsp_valid),
+    .fill_rsp_ready    (fill_rsp_ready),
+    .fill_rsp_tag      (fill_rsp_tag),
+    .fill_rsp_error    (fill_rsp_error),
+    .fill_rsp_data     (fill_rsp_data),
+    .req_ready_pct     (req_ready_pct),
+    .delay_min         (delay_min),
+    .delay_max         (delay_max),
+    .error_pct         (error_pct),
+    .hold              (hold),
+    .release_mask      (release_mask),
+    .error_mask        (error_mask),
+    .unexpected_wanted (unexpected_wanted),
+    .pend_mask         (pend_mask),
+    .pend_addr         (pend_addr),
+    .requests          (fill_requests),
+    .responses         (fill_responses),
+    .unexpected_sent   (unexpected_sent)
+  );
+
+  slc_axi_master axi (
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_araddr  (axi_araddr),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready)
+  );
+
+  slc_ref_model model (
+    .clk            (clk),
+    .cfg_clk        (cfg_clk),
+    .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .cycle          (cycle),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .xlt_valid      (xlt_valid),
+    .xlt_ready      (xlt_ready),
+    .xlt_data       (xlt_data),
+    .fill_req_valid (fill_req_valid),
+    .fill_req_ready (fill_req_ready),
+    .fill_req_tag   (fill_req_tag),
+    .fill_req_addr  (fill_req_addr),
+    .fill_rsp_valid (fill_rsp_valid),
+    .fill_rsp_ready (fill_rsp_ready),
+    .fill_rsp_tag   (fill_rsp_tag),
+    .fill_rsp_error (fill_rsp_error),
+    .fill_rsp_data  (fill_rsp_data),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_araddr     (axi_araddr),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready)
+  );
+
+  // random numbers
+  logic [31:0] rng;
+
+  function automatic logic [31:0] rnd();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic int urand(int lo, int hi);
+    if (hi <= lo)
+      return lo;
+    return lo + int'(rnd() % 32'(hi - lo + 1));
+  endfunction
+
+  function automatic logic [47:0] random_base();
+    logic [31:0] hi;
+    logic [31:0] lo;
+    hi = rnd();
+    lo = rnd();
+    return {hi[15:0], lo[31:4], 4'd0};
+  endfunction
+
+  function automatic bit chance(int pct);
+    return int'(rnd() % 100) < pct;
+  endfunction
+
+  // clocks: cfg_clk toggles on every rising edge of clk, in the same step
+  initial begin : clocks
+    real half;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    half = period_ns / 2.0;
+    clk = 0;
+    cfg_clk = 0;
+    cycle = 0;
+    forever begin
+      #(half);
+      cycle = cycle + 1;
+      clk = 1;
+      cfg_clk = ~cfg_clk;
+      #(half);
+      clk = 0;
+    end
+  end
+
+  // record source
+  localparam int QN = 8192;
+  logic [39:0] q_id [QN];
+  int q_head;
+  int q_tail;
+  logic [23:0] ray_next;
+  int rec_accepted;
+
+  always @(posedge clk) begin : source
+    logic [31:0] r;
+    r = rnd();
+    if (chaos) begin
+      rec_valid <= r[0];
+      rec_data <= {rnd(), rnd(), rnd(), rnd()};
+    end else if (!(rec_valid && !rec_ready)) begin
+      if (rec_valid && rec_ready)
+        rec_accepted++;
+      if (q_head != q_tail && int'(r % 100) >= rec_gap_pct) begin
+        rec_valid <= 1;
+        rec_data <= {rnd(), rnd(), ray_next, q_id[q_head % QN]};
+        ray_next <= ray_next + 1;
+        q_head <= q_head + 1;
+      end else
+        rec_valid <= 0;
+    end
+  end
+
+  always @(posedge clk) begin : sink
+    logic [31:0] r;
+    r = rnd();
+    xlt_ready <= chaos ? r[0] : (int'(r % 100) < xlt_ready_pct);
+  end
+
+  // output log for the rate figures
+  int out_count;
+  int out_first;
+  int out_last;
+  int marker_ray;
+  int marker_cycle;
+  logic [191:0] out_last_data;
+
+  bit gap_log;
+  bit measuring;
+
+  always @(posedge clk) begin : outlog
+    if (gap_log && measuring && marker_cycle < 0 && !(xlt_valid && xlt_ready))
+      $display("no output at cycle %0d", cycle);
+    if (!chaos && xlt_valid && xlt_ready) begin
+      if (out_count == 0)
+        out_first = cycle;
+      out_count++;
+      out_last = cycle;
+      out_last_data = xlt_data;
+      if (int'(xlt_data[23:0]) == marker_ray)
+        marker_cycle = cycle;
+    end
+  end
+
+  int trace_from;
+  int trace_to;
+
+  always @(posedge clk)
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("trace %0d rec %0d%0d id %0h bank %0d | xlt %0d%0d ray %0h f%0d | req %0d%0d tag %0d | rsp %0d%0d tag %0d",
+               cycle, rec_valid, rec_ready, rec_data[39:0], id_index(rec_data[39:0]) >> 8, xlt_valid, xlt_ready,
+               xlt_data[23:0], xlt_data[186], fill_req_valid, fill_req_ready, fill_req_tag, fill_rsp_valid, fill_rsp_ready,
+               fill_rsp_tag);
+
+  // node-return bus, two cycles through every reset
+  logic [527:0] node_h1;
+  logic [527:0] node_h2;
+  int node_checked;
+
+  always @(posedge clk) begin : node_bus
+    logic [527:0] v;
+    if (cycle >= 3) begin
+      node_checked++;
+      if (node_out !== node_h2)
+        model.fail($sformatf("node_out is not node_in of two cycles earlier (rst_n %0d cfg_rst_n %0d)", rst_n, cfg_rst_n));
+    end
+    node_h2 = node_h1;
+    node_h1 = node_in;
+    for (int k = 0; k < 17; k++)
+      v[32 * k +: 32] = rnd();
+    node_in <= v;
+  end
+
+  // watchdog
+  int last_progress;
+  initial begin : watchdog
+    int seen;
+    seen = 0;
+    last_progress = 0;
+    forever begin
+      @(posedge clk);
+      if (model.outputs != seen || xlt_ready_pct == 0) begin
+        seen = model.outputs;
+        last_progress = cycle;
+      end
+      if (cycle > max_cycles) begin
+        model.fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+        finish_run();
+      end
+      if (model.last_activity > last_progress)
+        last_progress = model.last_activity;
+      if (model.axi_activity > last_progress)
+        last_progress = model.axi_activity;
+      if (cycle - last_progress > 4000) begin
+        model.fail($sformatf("watchdog: nothing moved for 4000 cycles, %0d records in the block", model.pend_n));
+        finish_run();
+      end
+    end
+  end
+
+  task automatic finish_run();
+    $display("records accepted %0d, left %0d (hits %0d, misses %0d), fill requests %0d, cycles %0d, checks %0d",
+             model.accepted, model.outputs, model.hits_out, model.misses_out, fill_requests, cycle, model.checks);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0 && model.checks > 0)
+      $display("BENCH PASS");
+    else begin
+      model.fail_summary();
+      $display("BENCH FAIL %0d errors, %0d records checked", model.errors, model.checks);
+    end
+    $finish;
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // identifiers
+  int tag_count;
+
+  function automatic logic [39:0] fresh(logic bank, logic [7:0] set);
+    logic [31:0] m;
+    tag_count++;
+    m = mix32(32'(tag_count) ^ 32'(seed << 20));
+    return make_id({m[30:16], 16'(tag_count)}, bank, set);
+  endfunction
+
+  task automatic send(logic [39:0] id);
+    q_id[q_tail % QN] = id;
+    q_tail++;
+  endtask
+
+  function automatic int queued();
+    return q_tail - q_head;
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    int t0;
+    t0 = cycle;
+    while ((q_head != q_tail || rec_valid || model.pend_n != 0) && cycle - t0 < limit)
+      @(posedge clk);
+    if (cycle - t0 >= limit)
+      model.fail($sformatf("%0d records never left (%0d still queued)", model.pend_n, q_tail - q_head));
+    cycles(4);
+  endtask
+
+  function automatic logic [47:4] addr_of(logic [39:0] id);
+    return model.c_base_committed + id[39:2];
+  endfunction
+
+  function automatic int tag_for(logic [39:0] id);
+    for (int k = 0; k < 8; k++)
+      if (pend_mask[k] && pend_addr[k] == model.c_base_committed + id[39:2])
+        return k;
+    return -1;
+  endfunction
+
+  function automatic int tag_other(logic [39:0] id, int other);
+    for (int k = 0; k < 8; k++)
+      if (k != other && pend_mask[k] && pend_addr[k] == model.c_base_committed + id[39:2])
+        return k;
+    return -1;
+  endfunction
+
+  task automatic wait_requests(int n, int limit = 400);
+    int t0;
+    t0 = cycle;
+    while (fill_requests < n && cycle - t0 < limit)
+      @(posedge clk);
+    if (fill_requests < n)
+      model.fail($sformatf("expected %0d fill requests, saw %0d", n, fill_requests));
+    cycles(2);
+  endtask
+
+  // register access; processes running beside each other take turns on the port
+  bit axi_busy;
+
+  task automatic axi_lock();
+    while (axi_busy)
+      @(posedge clk);
+    axi_busy = 1;
+  endtask
+
+  task automatic wreg_raw(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hf);
+    logic [1:0] resp;
+    bit ok;
+    axi.write(addr, data, strb, urand(-2, 2), 0, resp, ok);
+  endtask
+
+  task automatic wreg(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hf);
+    axi_lock();
+    wreg_raw(addr, data, strb);
+    axi_busy = 0;
+  endtask
+
+  task automatic rreg(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit ok;
+    axi_lock();
+    axi.read(addr, data, resp, ok);
+    axi_busy = 0;
+  endtask
+
+  task automatic read_all();
+    logic [31:0] d;
+    for (int a = 0; a <= 12'h34; a += 4)
+      rreg(12'(a), d);
+  endtask
+
+  logic [47:0] base_now;
+  logic [63:0] desc_now [DESC_POOL];
+
+  task automatic write_desc(int k, logic [63:0] v);
+    axi_lock();
+    wreg_raw(REG_DESC_INDEX, {22'd0, desc_pool_index(k)});
+    wreg_raw(REG_DESC_DATA_LO, v[31:0]);
+    wreg_raw(REG_DESC_DATA_HI, v[63:32]);
+    wreg_raw(REG_DESC_COMMIT, 32'd1);
+    axi_busy = 0;
+    desc_now[k] = v;
+  endtask
+
+  task automatic set_base(logic [47:0] b);
+    base_now = {b[47:4], 4'd0};
+    wreg(REG_BASE_LO, base_now[31:0]);
+    wreg(REG_BASE_HI, {16'd0, base_now[47:32]});
+  endtask
+
+  task automatic program_block(bit descriptors);
+    set_base(random_base());
+    if (descriptors)
+      for (int k = 0; k < DESC_POOL; k++)
+        write_desc(k, {rnd(), rnd()});
+    wreg(REG_CTRL, 32'h1);
+  endtask
+
+  // resets at their minimum lengths, asserted at a fraction of a clk cycle after an edge
+  task automatic reset_pulse(bit main, bit configuration, real phase = 0.3, int length = 8);
+    @(posedge clk);
+    #(period_ns * phase);
+    if (main)
+      rst_n = 0;
+    if (configuration)
+      cfg_rst_n = 0;
+    repeat (length) @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 1;
+    cfg_rst_n = 1;
+  endtask
+
+  task automatic start(bit descriptors = 1);
+    chaos = 1;
+    axi.chaos = 1;
+    cycles(urand(10, 30));
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    cfg_rst_n = 0;
+    chaos = 0;
+    axi.chaos = 0;
+    axi.idle();
+    rec_valid = 0;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    cfg_rst_n = 1;
+    cycles(4);
+    if (descriptors)
+      program_block(1);
+  endtask
+
+  // warm pools
+  logic [39:0] pool [1024];
+  int pool_n;
+
+  task automatic make_pool(int n, int per_set, int stride, int offset);
+    pool_n = 0;
+    for (int i = 0; i < n; i++) begin
+      pool[i] = fresh(1'(i % 2), 8'(((i / 2 / per_set) * stride + offset) % 256));
+      pool_n++;
+    end
+  endtask
+
+  task automatic warm_pool();
+    for (int i = 0; i < pool_n; i++)
+      send(pool[i]);
+    drain();
+    cycles(16);
+  endtask
+
+  function automatic logic [39:0] pool_pick();
+    return pool[urand(0, pool_n - 1)];
+  endfunction
+
+  task automatic defaults();
+    rec_gap_pct = 0;
+    xlt_ready_pct = 100;
+    req_ready_pct = 100;
+    delay_min = 2;
+    delay_max = 20;
+    error_pct = 0;
+    hold = 0;
+    release_mask = 0;
+    error_mask = 0;
+  endtask
+
+  task automatic release_id(logic [39:0] id);
+    int t;
+    t = tag_for(id);
+    if (t < 0) begin
+      model.fail($sformatf("no fill request seen for identifier %0h", id));
+      for (int k = 0; k < 8; k++)
+        $display("  tag %0d pending %0d address %0h (want %0h)", k, pend_mask[k], pend_addr[k], model.c_base_committed + id[39:2]);
+    end
+    else
+      release_mask[t] = 1;
+  endtask
+
+  // rate of the outputs between two records
+  task automatic measure_stream(int n, logic [39:0] ids [], output int first, output int last, output int count);
+    int c0;
+    c0 = out_count;
+    marker_ray = int'(ray_next) + (q_tail - q_head) + n - 1;
+    marker_cycle = -1;
+    for (int i = 0; i < n; i++)
+      send(ids[i]);
+    while (out_count == c0)
+      @(posedge clk);
+    measuring = 1;
+    first = out_last;
+    while (marker_cycle < 0)
+      @(posedge clk);
+    last = marker_cycle;
+    measuring = 0;
+    count = out_count - c0;
+  endtask
+
+  int forks_open;
+
+  task automatic join_all();
+    while (forks_open > 0)
+      @(posedge clk);
+  endtask
+
+  // descriptor writer running beside the traffic
+  bit desc_writer_on;
+  int desc_writes;
+
+  task automatic desc_writer(int gap_lo, int gap_hi);
+    int k;
+    while (desc_writer_on) begin
+      cycles(urand(gap_lo, gap_hi));
+      if (!desc_writer_on)
+        break;
+      k = urand(0, DESC_POOL - 1);
+      write_desc(k, {rnd(), rnd()});
+      desc_writes++;
+    end
+  endtask
+
+  // the sustained workload
+  task automatic t_workload();
+    logic [39:0] ids [];
+    int first;
+    int last;
+    int count;
+    int lat;
+    int pct;
+    logic [39:0] probe;
+    start();
+    defaults();
+
+    lat = 0;
+    for (int b = 0; b < 2; b++) begin
+      probe = fresh(1'(b), 8'(3 + b));
+      send(probe);
+      drain();
+      cycles(16);
+      send(probe);
+      drain();
+      if (model.last_latency != 6)
+        model.fail($sformatf("hit latency %0d cycles with an empty window, the specification gives 6", model.last_latency));
+      if (model.last_latency > lat)
+        lat = model.last_latency;
+    end
+    $display("FIGURE hit_latency_cycles %0d", lat);
+
+    delay_min = 4;
+    delay_max = 40;
+    make_pool(256, 1, 37, 11);
+    warm_pool();
+
+    ids = new [4000];
+    for (int i = 0; i < 4000; i++)
+      ids[i] = pool_pick();
+    $display("FIGURE hit_phase_start_ns %0d", int'($realtime));
+    measure_stream(4000, ids, first, last, count);
+    $display("FIGURE hit_phase_end_ns %0d", int'($realtime));
+    pct = 100 * count / (last - first + 1);
+    $display("FIGURE hit_throughput_pct %0d", pct);
+    if (pct < 100)
+      model.fail($sformatf("all-hit stream gave %0d records in %0d cycles", count, last - first + 1));
+
+    xlt_ready_pct = 85;
+    req_ready_pct = 80;
+    delay_min = 2;
+    delay_max = 60;
+    desc_writer_on = 1;
+    forks_open++;
+    fork
+      begin
+        desc_writer(150, 400);
+        forks_open--;
+      end
+    join_none
+    for (int i = 0; i < 3000; i++)
+      send(chance(12) ? fresh(1'(i % 2), 8'(rnd())) : pool_pick());
+    drain();
+    desc_writer_on = 0;
+    join_all();
+    cycles(30);
+    read_all();
+  endtask
+
+  // misses, holds, merges and per-set order
+  task automatic t_misses();
+    logic [39:0] a;
+    logic [39:0] b;
+    logic [39:0] w [4];
+    logic [39:0] d [4];
+    logic [39:0] x;
+    int o0;
+    int r0;
+    int order [4];
+    int tmp;
+    int j;
+    start();
+    defaults();
+    for (int i = 0; i < 4; i++)
+      w[i] = fresh(0, 8'(20 + i));
+    for (int i = 0; i < 4; i++)
+      send(w[i]);
+    drain();
+    cycles(16);
+
+    // two misses to one empty set, answered in reverse order
+    for (int bank = 0; bank < 2; bank++) begin
+      a = fresh(1'(bank), 10);
+      b = fresh(1'(bank), 10);
+      hold = 1;
+      release_mask = 0;
+      r0 = fill_requests;
+      o0 = model.outputs;
+      send(a);
+      send(b);
+      send(a);
+      send(w[0]);
+      send(b);
+      send(w[1]);
+      wait_requests(r0 + 2);
+      cycles(30);
+      if (fill_requests != r0 + 2)
+        model.fail($sformatf("two identifiers with merges made %0d fill requests", fill_requests - r0));
+      if (bank == 0 && model.outputs != o0 + 2)
+        model.fail("hits to other sets did not pass two held misses");
+      release_id(b);
+      cycles(30);
+      if (bank == 0 && model.outputs != o0 + 2)
+        model.fail("a record left its set ahead of the first miss");
+      release_id(a);
+      drain();
+      hold = 0;
+      cycles(14);
+      send(a);
+      send(b);
+      send(b);
+      send(a);
+      drain();
+    end
+
+    // a hit of the same set right behind a new miss
+    for (int gap = 0; gap < 8; gap++) begin
+      b = fresh(1'(gap % 2), 8'(160 + gap));
+      send(b);
+      drain();
+      cycles(14);
+      a = fresh(1'(gap % 2), 8'(160 + gap));
+      hold = 1;
+      release_mask = 0;
+      r0 = fill_requests;
+      send(a);
+      for (int i = 0; i < gap; i++)
+        send(w[i % 4]);
+      send(b);
+      send(b);
+      wait_requests(r0 + 1);
+      cycles(20);
+      release_id(a);
+      drain();
+      hold = 0;
+    end
+
+    // four misses to one set must all be kept
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int i = 0; i < 4; i++)
+        d[i] = fresh(1'(bank), 30);
+      hold = 1;
+      release_mask = 0;
+      r0 = fill_requests;
+      for (int i = 0; i < 4; i++)
+        send(d[i]);
+      send(d[0]);
+      send(d[2]);
+      wait_requests(r0 + 4);
+      for (int i = 0; i < 4; i++)
+        order[i] = i;
+      for (int i = 3; i > 0; i--) begin
+        j = urand(0, i);
+        tmp = order[i];
+        order[i] = order[j];
+        order[j] = tmp;
+      end
+      for (int i = 0; i < 4; i++) begin
+        release_id(d[order[i]]);
+        cycles(urand(0, 6));
+      end
+      drain();
+      hold = 0;
+      cycles(14);
+      for (int n = 0; n < 3; n++)
+        for (int i = 0; i < 4; i++)
+          send(d[(i + n) % 4]);
+      drain();
+    end
+
+    // merges into one fill
+    x = fresh(1, 40);
+    hold = 1;
+    release_mask = 0;
+    r0 = fill_requests;
+    for (int i = 0; i < 6; i++) begin
+      send(x);
+      send(w[i % 4]);
+    end
+    cycles(40);
+    if (fill_requests != r0 + 1)
+      model.fail($sformatf("six records of one identifier made %0d fill requests", fill_requests - r0));
+    release_id(x);
+    drain();
+    hold = 0;
+
+    // two identifiers of one 16-byte group
+    a = fresh(1, 50);
+    b = a ^ 40'd1;
+    hold = 1;
+    release_mask = 0;
+    send(a);
+    cycles(30);
+    j = tag_other(a, -1);
+    send(b);
+    cycles(30);
+    tmp = tag_other(b, j);
+    if (j < 0 || tmp < 0)
+      model.fail("two identifiers of one group did not make two fill requests");
+    else begin
+      release_mask[tmp] = 1;
+      cycles(10);
+      release_mask[j] = 1;
+    end
+    drain();
+    hold = 0;
+    cycles(14);
+    send(a);
+    send(b);
+    drain();
+
+    // random traffic, out-of-order fills, four identifiers a set
+    make_pool(96, 4, 5, 60);
+    rec_gap_pct = 20;
+    xlt_ready_pct = 70;
+    req_ready_pct = 60;
+    delay_min = 1;
+    delay_max = 80;
+    for (int i = 0; i < 1500; i++)
+      send(pool_pick());
+    drain();
+
+    // six identifiers a set, so ways are evicted
+    make_pool(48, 6, 3, 200);
+    delay_max = 30;
+    for (int i = 0; i < 800; i++)
+      send(pool_pick());
+    drain();
+    cycles(30);
+    read_all();
+  endtask
+
+  // tracker full, stall, nearly full tracker
+  task automatic t_tracker();
+    logic [39:0] m [12];
+    logic [39:0] j;
+    logic [39:0] k;
+    logic [39:0] ids [];
+    logic [31:0] stall;
+    int r0;
+    int first;
+    int last;
+    int count;
+    int pct;
+    start();
+    defaults();
+
+    // nine and more distinct misses from a cold cache
+    for (int i = 0; i < 12; i++)
+      m[i] = fresh(1'(i % 2), 8'(70 + i));
+    hold = 1;
+    release_mask = 0;
+    for (int i = 0; i < 12; i++)
+      send(m[i]);
+    wait_requests(8);
+    cycles(40);
+    if (fill_requests != 8)
+      model.fail($sformatf("%0d fill requests outstanding, the tracker has 8", fill_requests));
+    hold = 0;
+    delay_min = 0;
+    delay_max = 30;
+    drain();
+    cycles(30);
+    read_all();
+    rreg(REG_STALL_COUNT, stall);
+    if (stall == 0)
+      model.fail("STALL_COUNT is 0 after a tracker-full stall");
+
+    // a stall with records behind it while an install waits on their bank
+    j = fresh(0, 100);
+    k = fresh(1, 101);
+    send(j);
+    send(k);
+    drain();
+    cycles(16);
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int i = 0; i < 9; i++)
+        m[i] = fresh(0, 8'(110 + 10 * variant + i));
+      hold = 1;
+      release_mask = 0;
+      r0 = fill_requests;
+      for (int i = 0; i < 9; i++)
+        send(m[i]);
+      if (variant % 2 == 0) begin
+        send(m[0]);
+        send(j);
+      end else begin
+        send(j);
+        send(m[1]);
+      end
+      send(k);
+      send(m[0]);
+      wait_requests(r0 + 8);
+      cycles(10 + 3 * variant);
+      release_id(m[variant % 2]);
+      cycles(2 * variant);
+      release_id(m[2]);
+      cycles(20);
+      hold = 0;
+      drain();
+    end
+
+    // hits to other sets with seven fills outstanding
+    make_pool(200, 1, 1, 0);
+    warm_pool();
+    hold = 1;
+    release_mask = 0;
+    r0 = fill_requests;
+    for (int i = 0; i < 7; i++)
+      send(fresh(1'(i % 2), 8'(200 + i)));
+    wait_requests(r0 + 7);
+    ids = new [600];
+    for (int i = 0; i < 600; i++)
+      ids[i] = pool[urand(0, 199)];
+    measure_stream(600, ids, first, last, count);
+    pct = 100 * count / (last - first + 1);
+    $display("FIGURE tracker_busy_hit_rate_pct %0d", pct);
+    if (pct < 100)
+      model.fail($sformatf("with seven fills outstanding, hits to other sets left %0d in %0d cycles", count, last - first + 1));
+    hold = 0;
+    drain();
+    cycles(30);
+    read_all();
+  endtask
+
+  // fills returning during hit streams, records around an install
+  task automatic t_install();
+    logic [39:0] ids [];
+    int worst;
+    logic [39:0] x;
+    logic [39:0] y;
+    logic [39:0] z;
+    int first;
+    int last;
+    int count;
+    int pct;
+    int r0;
+    start();
+    defaults();
+
+    // pool on even sets, held misses on odd sets, banks strictly alternate
+    make_pool(256, 1, 2, 0);
+    warm_pool();
+    delay_min = 0;
+    delay_max = 0;
+    worst = 100;
+    ids = new [800];
+    for (int round = 0; round < 3; round++) begin
+      hold = 1;
+      release_mask = 0;
+      r0 = fill_requests;
+      for (int i = 0; i < 8; i++)
+        send(fresh(1'(i % 2), 8'(2 * urand(0, 127) + 1)));
+      wait_requests(r0 + 8);
+      for (int i = 0; i < 800; i++)
+        ids[i] = pool[2 * urand(0, 127) + (i % 2)];
+      forks_open++;
+      fork
+        begin
+          for (int k = 0; k < 8; k++) begin
+            cycles(60 + 10 * round);
+            release_mask[k] = 1;
+          end
+          forks_open--;
+        end
+      join_none
+      measure_stream(800, ids, first, last, count);
+      join_all();
+      pct = 100 * count / (last - first + 1);
+      if (pct < worst)
+        worst = pct;
+      if (pct < 100)
+        model.fail($sformatf("fills returning into both banks: %0d records in %0d cycles", count, last - first + 1));
+      drain();
+      hold = 0;
+    end
+    $display("FIGURE install_hit_rate_pct %0d", worst);
+
+    // same identifier and same set around an install
+    delay_min = 0;
+    delay_max = 0;
+    for (int variant = 0; variant < 4; variant++)
+      for (int offset = 0; offset < 12; offset++) begin
+        y = fresh(1'(offset % 2), 8'(variant * 12 + offset));
+        z = fresh(1'(offset % 2), 8'(variant * 12 + offset + 128));
+        send(y);
+        send(z);
+        drain();
+        cycles(14);
+        x = fresh(1'(offset % 2), 8'(variant * 12 + offset));
+        hold = 1;
+        release_mask = 0;
+        r0 = fill_requests;
+        send(x);
+        wait_requests(r0 + 1);
+        for (int i = 0; i < 30; i++)
+          case (variant)
+            0: send(x);
+            1: send(i % 2 ? y : x);
+            2: send(y);
+            default: send(i % 3 == 0 ? z : x);
+          endcase
+        cycles(offset);
+        release_id(x);
+        drain();
+        hold = 0;
+      end
+    cycles(30);
+    read_all();
+  endtask
+
+  // fill errors, unexpected responses, parity, invalidate
+  task automatic t_errors();
+    logic [39:0] x;
+    logic [39:0] y;
+    logic [31:0] status;
+    int r0;
+    int polls;
+    start();
+    defaults();
+
+    // error response with records of its identifier around it
+    delay_min = 0;
+    delay_max = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      x = fresh(1'(offset % 2), 8'(offset));
+      hold = 1;
+      release_mask = 0;
+      r0 = fill_requests;
+      send(x);
+      send(x);
+      wait_requests(r0 + 1);
+      for (int i = 0; i < 24; i++)
+        send(x);
+      cycles(offset);
+      error_mask[tag_for(x) & 7] = 1;
+      release_id(x);
+      cycles(3);
+      error_mask = 0;
+      hold = 0;
+      drain();
+      cycles(14);
+      send(x);
+      drain();
+      cycles(14);
+      send(x);
+      drain();
+    end
+
+    // random errors
+    make_pool(64, 1, 3, 20);
+    delay_min = 1;
+    delay_max = 40;
+    error_pct = 15;
+    xlt_ready_pct = 80;
+    for (int i = 0; i < 800; i++)
+      send(pool_pick());
+    drain();
+    error_pct = 0;
+    cycles(14);
+    for (int i = 0; i < pool_n; i++)
+      send(pool[i]);
+    drain();
+    cycles(30);
+    read_all();
+
+    // unexpected responses, quiet and under traffic
+    unexpected_wanted += 3;
+    cycles(60);
+    read_all();
+    for (int i = 0; i < 400; i++)
+      send(i % 5 == 0 ? fresh(1'(i % 2), 8'(rnd())) : pool_pick());
+    for (int i = 0; i < 4; i++) begin
+      cycles(40);
+      unexpected_wanted++;
+    end
+    drain();
+    cycles(40);
+    read_all();
+
+    // tag parity
+    xlt_ready_pct = 100;
+    for (int variant = 0; variant < 2; variant++) begin
+      y = fresh(0, 8'(240 + variant));
+      x = fresh(0, 8'(240 + variant));
+      send(y);
+      drain();
+      wreg(REG_CTRL, 32'h5);
+      cycles(10);
+      send(x);
+      drain();
+      cycles(10);
+      wreg(REG_CTRL, 32'h1);
+      cycles(14);
+      if (variant == 0) begin
+        send(y);
+        send(y);
+      end
+      send(x);
+      send(x);
+      drain();
+      cycles(14);
+      send(x);
+      send(y);
+      drain();
+    end
+
+    // invalidate with fills outstanding
+    make_pool(16, 1, 9, 1);
+    warm_pool();
+    hold = 1;
+    release_mask = 0;
+    r0 = fill_requests;
+    for (int i = 0; i < 4; i++)
+      send(fresh(1'(i % 2), 8'(150 + i)));
+    wait_requests(r0 + 4);
+    for (int i = 0; i < 8; i++)
+      send(pool[i]);
+    wreg(REG_CTRL, 32'h3);
+    for (int i = 0; i < 8; i++)
+      send(pool[i + 8]);
+    cycles(20);
+    rreg(REG_STATUS, status);
+    if (!status[1])
+      model.fail("STATUS.invalidate_busy is clear while fills are outstanding");
+    hold = 0;
+    polls = 0;
+    do begin
+      rreg(REG_STATUS, status);
+      polls++;
+    end while (status[1] && polls < 200);
+    if (status[1])
+      model.fail("STATUS.invalidate_busy never cleared");
+    drain();
+    cycles(14);
+    for (int i = 0; i < pool_n; i++)
+      send(pool[i]);
+    drain();
+
+    // invalidate with nothing outstanding, records waiting at the input
+    for (int round = 0; round < 3; round++) begin
+      cycles(14);
+      for (int i = 0; i < pool_n; i++)
+        send(pool[i]);
+      cycles(4 + 3 * round);
+      wreg(REG_CTRL, 32'h3);
+      for (int i = 0; i < pool_n; i++)
+        send(pool[i]);
+      drain();
+    end
+    cycles(30);
+    read_all();
+  endtask
+
+  // back-pressure with descriptor commits
+  task automatic t_backpressure();
+    logic [39:0] x;
+    logic [9:0] k;
+    int kk;
+    start();
+    defaults();
+    make_pool(64, 1, 3, 7);
+    warm_pool();
+
+    xlt_ready_pct = 50;
+    req_ready_pct = 40;
+    delay_min = 2;
+    delay_max = 50;
+    desc_writer_on = 1;
+    forks_open++;
+    fork
+      begin
+        desc_writer(20, 80);
+        forks_open--;
+      end
+    join_none
+    for (int i = 0; i < 2500; i++)
+      send(chance(5) ? fresh(1'(i % 2), 8'(rnd())) : pool_pick());
+    while (queued() > 1500)
+      @(posedge clk);
+    xlt_ready_pct = 0;
+    cycles(300);
+    xlt_ready_pct = 50;
+    drain();
+    desc_writer_on = 0;
+    join_all();
+
+    // one identifier at full rate while its descriptor is rewritten
+    xlt_ready_pct = 100;
+    req_ready_pct = 100;
+    x = pool[5];
+    send(x);
+    drain();
+    k = out_last_data[119:110];
+    kk = -1;
+    for (int i = 0; i < DESC_POOL; i++)
+      if (desc_pool_index(i) == k)
+        kk = i;
+    for (int i = 0; i < 2000; i++)
+      send(x);
+    cycles(20);
+    for (int n = 0; n < 24; n++) begin
+      if (n % 3 == 2 || kk < 0)
+        write_desc(urand(0, DESC_POOL - 1), {rnd(), rnd()});
+      else
+        write_desc(kk, {rnd(), rnd()});
+    end
+    drain();
+    $display("FIGURE desc_commit_cycles_max %0d", model.commit_wait_max);
+    cycles(30);
+    read_all();
+  endtask
+
+  // register map and the table base
+  task automatic t_config();
+    logic [31:0] d;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [39:0] x;
+    logic [39:0] y;
+    logic [47:0] old_base;
+    bit done;
+    int r0;
+    start(0);
+    defaults();
+
+    read_all();
+    rreg(12'h038, d);
+    rreg(12'h100, d);
+    rreg(12'hffc, d);
+    wreg(12'h040, 32'hffff_ffff);
+    wreg(12'h800, 32'h1234_5678);
+    wreg(REG_BASE_LO, 32'hffff_ffff, 4'b0001);
+    wreg(REG_BASE_LO, 32'h5a5a_a5a5, 4'b0110);
+    wreg(REG_BASE_HI, 32'hffff_1234, 4'b0010);
+    wreg(REG_DESC_INDEX, 32'hffff_ffff, 4'b0001);
+    wreg(REG_DESC_DATA_LO, 32'h1122_3344, 4'b1010);
+    wreg(12'h01A, 32'h5566_7788, 4'b0101);
+    wreg(REG_STATUS, 32'hffff_ffff);
+    wreg(REG_HIT_COUNT, 32'h55);
+    wreg(REG_DROP_COUNT, 32'h55);
+    wreg(REG_CTRL, 32'h7, 4'b0000);
+    read_all();
+    axi.write_read(REG_DESC_DATA_HI, 32'hcafe_f00d, 4'hf, REG_DESC_DATA_HI, d, bresp, rresp);
+    if (d != 32'hcafe_f00d)
+      model.fail($sformatf("read offered with a write to one register returned %0h, not the written value", d));
+    axi.write_read(REG_BASE_LO, 32'h0000_0ff0, 4'hf, REG_BASE_LO, d, bresp, rresp);
+    read_all();
+
+    axi.bready_pct = 40;
+    program_block(1);
+    axi.bready_pct = 100;
+    make_pool(32, 1, 7, 2);
+    warm_pool();
+
+    // enable cleared with records waiting
+    for (int i = 0; i < 200; i++)
+      send(pool_pick());
+    cycles(40);
+    wreg(REG_CTRL, 32'h0);
+    cycles(60);
+    wreg(REG_CTRL, 32'h1);
+    drain();
+
+    // base written as two words while hits flow with the tracker empty
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 300; i++)
+        send(pool_pick());
+      cycles(20 + round);
+      old_base = base_now;
+      base_now = random_base();
+      wreg(REG_BASE_LO, base_now[31:0]);
+      x = fresh(1'(round), 8'(90 + round));
+      send(x);
+      cycles(30);
+      send(pool_pick());
+      wreg(REG_BASE_HI, {16'd0, base_now[47:32]});
+      y = fresh(1'(round), 8'(95 + round));
+      send(y);
+      drain();
+    end
+
+    // BASE_HI waits for outstanding fills
+    hold = 1;
+    release_mask = 0;
+    r0 = fill_requests;
+    x = fresh(0, 120);
+    send(x);
+    wait_requests(r0 + 1);
+    done = 0;
+    base_now = random_base();
+    wreg(REG_BASE_LO, base_now[31:0]);
+    forks_open++;
+    fork
+      begin
+        wreg(REG_BASE_HI, {16'd0, base_now[47:32]});
+        done = 1;
+        forks_open--;
+      end
+    join_none
+    cycles(80);
+    if (done)
+      model.fail("BASE_HI answered while a fill was outstanding");
+    hold = 0;
+    join_all();
+    drain();
+    send(fresh(1, 121));
+    drain();
+
+    // DESC_COMMIT with no strobe commits nothing
+    wreg(REG_DESC_INDEX, {22'd0, desc_pool_index(0)});
+    wreg(REG_DESC_DATA_LO, 32'hdead_beef);
+    wreg(REG_DESC_DATA_HI, 32'hdead_beef);
+    wreg(REG_DESC_COMMIT, 32'h1, 4'b0000);
+    for (int i = 0; i < 200; i++)
+      send(pool_pick());
+    drain();
+    cycles(30);
+    read_all();
+  endtask
+
+  // reset sweeps: kind 0 CTRL, 1 DESC_COMMIT, 2 BASE_HI; which 1 main, 2 configuration, 3 both
+  task automatic reset_sweep(int which, int offsets);
+    logic [1:0] resp;
+    bit ok;
+    logic [1:0] resp2;
+    bit ok2;
+    logic [31:0] d;
+    int kind;
+    int k;
+    bit w_done;
+    for (int offset = 0; offset < offsets; offset++)
+      for (kind = 0; kind < 3; kind++) begin
+        for (int i = 0; i < 60; i++)
+          send(chance(10) ? fresh(1'(i % 2), 8'(rnd())) : pool_pick());
+        cycles(urand(4, 20));
+        k = urand(0, DESC_POOL - 1);
+        w_done = 0;
+        forks_open++;
+        fork
+          begin
+            case (kind)
+              0: axi.write(REG_CTRL, 32'h1, 4'hf, urand(-1, 1), 0, resp, ok);
+              1: begin
+                wreg(REG_DESC_INDEX, {22'd0, desc_pool_index(k)});
+                wreg(REG_DESC_DATA_LO, rnd());
+                axi.write(REG_DESC_COMMIT, 32'h1, 4'hf, urand(-1, 1), 0, resp, ok);
+              end
+              default: axi.write(REG_BASE_HI, {16'd0, base_now[47:32]}, 4'hf, urand(-1, 1), 0, resp, ok);
+            endcase
+            w_done = 1;
+            forks_open--;
+          end
+        join_none
+        if (kind == 1)
+          cycles(12);
+        cycles(offset / 2);
+        reset_pulse(which[0], which[1], (offset % 2) ? 0.7 : 0.2);
+        if (which[1]) begin
+          forks_open++;
+          fork
+            begin
+              axi.write(REG_DESC_DATA_LO, rnd(), 4'hf, 0, 1, resp2, ok2);
+              forks_open--;
+            end
+          join_none
+        end
+        join_all();
+        if (which[0]) begin
+          cycles(1);
+          if (which == 1 && queued() > 0) begin
+            repeat (40) begin
+              if (rec_ready)
+                break;
+              @(posedge clk);
+            end
+            if (!rec_ready)
+              model.fail("rec_ready did not return after a main reset alone");
+          end
+        end
+        if (which[1]) begin
+          rreg(REG_CTRL, d);
+          if (which == 2) begin
+            rreg(REG_STATUS, d);
+            if (!d[0] && kind != 0)
+              model.fail("STATUS.enable copy lost in a configuration reset alone");
+          end
+          set_base(base_now);
+          wreg(REG_CTRL, 32'h1);
+        end
+        if (kind == 1)
+          write_desc(k, {rnd(), rnd()});
+        drain();
+      end
+  endtask
+
+  task automatic t_main_reset();
+    logic [31:0] d;
+    start();
+    defaults();
+    make_pool(64, 1, 3, 5);
+    warm_pool();
+
+    // in mid-traffic with fills outstanding
+    for (int round = 0; round < 3; round++) begin
+      req_ready_pct = 70;
+      delay_min = 5;
+      delay_max = 60;
+      xlt_ready_pct = 70;
+      for (int i = 0; i < 300; i++)
+        send(chance(20) ? fresh(1'(i % 2), 8'(rnd())) : pool_pick());
+      cycles(100 + 30 * round);
+      reset_pulse(1, 0, 0.4);
+      drain();
+      cycles(30);
+      read_all();
+    end
+
+    // STATUS during a longer main reset
+    fork
+      reset_pulse(1, 0, 0.5, 40);
+      begin
+        cycles(12);
+        rreg(REG_STATUS, d);
+      end
+    join
+    drain();
+    defaults();
+    reset_sweep(1, 24);
+    cycles(30);
+    read_all();
+  endtask
+
+  task automatic t_cfg_reset();
+    logic [31:0] d;
+    int r0;
+    start();
+    defaults();
+    make_pool(64, 1, 3, 5);
+    warm_pool();
+
+    // fills held by fill_req_ready while the configuration domain resets
+    for (int round = 0; round < 3; round++) begin
+      req_ready_pct = 0;
+      r0 = fill_requests;
+      for (int i = 0; i < 40; i++)
+        send(i % 8 == 0 ? fresh(1'(i % 2), 8'(rnd())) : pool_pick());
+      cycles(20 + 7 * round);
+      reset_pulse(0, 1, 0.3 + 0.2 * round);
+      cycles(6);
+      rreg(REG_CTRL, d);
+      rreg(REG_BASE_LO, d);
+      rreg(REG_STATUS, d);
+      if (!d[0])
+        model.fail("STATUS.enable copy lost in a configuration reset alone");
+      cycles(20);
+      req_ready_pct = 100;
+      drain();
+      set_base(base_now);
+      wreg(REG_CTRL, 32'h1);
+    end
+    defaults();
+    reset_sweep(2, 24);
+    cycles(30);
+    read_all();
+  endtask
+
+  task automatic t_both_reset();
+    start();
+    defaults();
+    make_pool(64, 1, 3, 5);
+    warm_pool();
+    req_ready_pct = 70;
+    delay_max = 50;
+    for (int i = 0; i < 200; i++)
+      send(chance(20) ? fresh(1'(i % 2), 8'(rnd())) : pool_pick());
+    cycles(90);
+    reset_pulse(1, 1, 0.6);
+    cycles(4);
+    read_all();
+    set_base(base_now);
+    wreg(REG_CTRL, 32'h1);
+    drain();
+    defaults();
+    reset_sweep(3, 20);
+    cycles(30);
+    read_all();
+  endtask
+
+  // everything at random
+  task automatic t_random();
+    int action;
+    logic [31:0] d;
+    start();
+    defaults();
+    make_pool(160, 2, 3, 0);
+    warm_pool();
+    desc_writer_on = 1;
+    forks_open++;
+    fork
+      begin
+        desc_writer(100, 600);
+        forks_open--;
+      end
+    join_none
+    for (int episode = 0; episode < 40; episode++) begin
+      rec_gap_pct = urand(0, 40);
+      xlt_ready_pct = urand(30, 100);
+      req_ready_pct = urand(30, 100);
+      delay_min = urand(0, 10);
+      delay_max = delay_min + urand(0, 80);
+      error_pct = chance(30) ? urand(1, 20) : 0;
+      for (int i = 0; i < 250; i++)
+        send(chance(10) ? fresh(1'(rnd()), 8'(rnd())) : pool_pick());
+      cycles(urand(20, 200));
+      action = urand(0, 9);
+      if (model.debug)
+        $display("episode %0d action %0d at %0d", episode, action, cycle);
+      case (action)
+        0: reset_pulse(1, 0, 0.1 * urand(1, 9));
+        1: begin
+          desc_writer_on = 0;
+          join_all();
+          reset_pulse(0, 1, 0.1 * urand(1, 9));
+          cycles(4);
+          set_base(base_now);
+          wreg(REG_CTRL, 32'h1);
+          desc_writer_on = 1;
+          forks_open++;
+          fork
+            begin
+              desc_writer(100, 600);
+              forks_open--;
+            end
+          join_none
+        end
+        2: wreg(REG_CTRL, 32'h3);
+        3: set_base(random_base());
+        4: unexpected_wanted += urand(1, 3);
+        5: begin
+          make_pool(48, 6, 1, urand(0, 255));
+          warm_pool();
+        end
+        default: ;
+      endcase
+      if (episode % 8 == 7) begin
+        drain();
+        cycles(30);
+        read_all();
+      end
+    end
+    drain();
+    desc_writer_on = 0;
+    join_all();
+    cycles(30);
+    read_all();
+  endtask
+
+  initial begin : run
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    rng = 32'h1234_5678 ^ 32'(seed * 2654435761);
+    for (int k = 0; k < 8; k++)
+      void'(rnd());
+    fill.reseed(seed);
+    axi.reseed(seed);
+    max_cycles = 400000;
+    rst_n = 1;
+    cfg_rst_n = 1;
+    chaos = 1;
+    rec_valid = 0;
+    rec_data = 0;
+    xlt_ready = 0;
+    node_in = 0;
+    node_h1 = 0;
+    node_h2 = 0;
+    node_checked = 0;
+    q_head = 0;
+    q_tail = 0;
+    ray_next = 0;
+    rec_accepted = 0;
+    out_count = 0;
+    out_first = 0;
+    out_last = 0;
+    marker_ray = -1;
+    marker_cycle = -1;
+    out_last_data = 0;
+    tag_count = 0;
+    pool_n = 0;
+    base_now = 0;
+    desc_writer_on = 0;
+    desc_writes = 0;
+    forks_open = 0;
+    axi_busy = 0;
+    measuring = 0;
+    gap_log = $test$plusargs("gap_log");
+    if (!$value$plusargs("trace_from=%d", trace_from))
+      trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to))
+      trace_to = -2;
+    unexpected_wanted = 0;
+    defaults();
+    $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    case (test)
+      "workload": t_workload();
+      "misses": t_misses();
+      "tracker": t_tracker();
+      "install": t_install();
+      "errors": t_errors();
+      "backpressure": t_backpressure();
+      "config": t_config();
+      "main_reset": t_main_reset();
+      "cfg_reset": t_cfg_reset();
+      "both_reset": t_both_reset();
+      "random": t_random();
+      default: model.fail($sformatf("unknown test %s", test));
+    endcase
+    if (model.pend_n != 0 || queued() != 0)
+      model.fail($sformatf("%0d records still in the block at the end", model.pend_n));
+    finish_run();
+  end
+
+endmodule
