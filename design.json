@@ -60,7 +60,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=misses",
+      "+test=tracker",
+      "+test=install",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=config",
+      "+test=main_reset",
+      "+test=cfg_reset",
+      "+test=both_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

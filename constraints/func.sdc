@@ -82,9 +82,9 @@ set_output_delay {*}$outside -max 1100 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # cfg_clk: scan chain 15
-set_input_delay {*}$outside -max 1111 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -max 555 [get_ports {scan_in[15]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$outside -max 1111 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -max 555 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # cfg_clk: reset

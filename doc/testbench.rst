@@ -60,7 +60,7 @@ Runs
      - hit latency with an empty window on both banks, a warmed 4,000-record all-hit stream, then 3,000 records with 12% misses, ``xlt_ready`` at 85%, ``fill_req_ready`` at 80% and descriptor writes
      - B2, power activity
    * - ``+test=misses``
-     - two misses to one empty set answered in reverse order, four misses to one set, merges, two identifiers of one 16-byte group, hits passing held misses, random out-of-order fills, eviction with six identifiers a set
+     - two misses to one empty set answered in reverse order, a same-set hit zero to seven cycles behind a new miss, four misses to one set, merges, two identifiers of one 16-byte group, hits passing held misses, random out-of-order fills, eviction with six identifiers a set
      - B5
    * - ``+test=tracker``
      - twelve distinct misses from a cold cache with fills held, ``STALL_COUNT``, a stall with records of a held fill behind it while that fill installs, hit rate with seven fills outstanding
@@ -135,4 +135,6 @@ Known weaknesses
 - ``STALL_COUNT`` is checked only for being zero when no stall was possible, nonzero after the cold-cache stall, and no larger than the cycles since reset. ``STATUS.invalidate_busy`` is not required to clear within a bound.
 - Reserved register bits are not checked, and unexpected responses carry no error flag, so whether ``FILL_ERROR_COUNT`` counts them is left open.
 - ``axi_rready`` is always high, and ``axi_bready`` is held low at random only while the config run loads its descriptors.
-- Scan is not exercised; ``scan_en``, ``scan_mode`` and ``scan_in`` are tied to 0.
+- Scan is not exercised. ``scan_en``, ``scan_mode`` and ``scan_in`` are tied to 0.
+- No run makes the newest-miss compare of the select loop necessary. With it removed, every run still passes, because a record entering after a miss already finds the miss pending in the tracker.
+- Icarus compiles the bench and runs the workload, but not every run, because of its string support.

@@ -39,7 +39,7 @@ set tie_lo {TIELOx1_ASAP7_75t_L L}
 set site asap7sc7p5t
 set target_utilisation 0.52
 set aspect_ratio 2.0
-set outline_from_utilisation 0
+set outline_from_utilisation 1
 set core_width 232.0
 set core_height 116.0
 set ring_x 4.0

@@ -50,10 +50,15 @@ module slc_axi_slave (
   logic   address_accept;
   logic   data_accept;
   logic   read_accept;
+  logic   write_complete;
+  logic [9:0]  held_address;
+  logic [31:0] held_data;
+  logic [3:0]  held_strobe;
 
   assign address_accept = axi_awvalid & awready_q;
   assign data_accept = axi_wvalid & wready_q;
   assign read_accept = axi_arvalid & arready_q;
+  assign write_complete = (state == IDLE || state == WRITE_COLLECT) && (address_accept || !awready_q) && (data_accept || !wready_q);
 
   // transaction sequence
   always_ff @(posedge clk) begin
@@ -75,7 +80,11 @@ module slc_axi_slave (
             awready_q <= 1'b0;
           if (data_accept)
             wready_q <= 1'b0;
-          if ((address_accept || !awready_q) && (data_accept || !wready_q))
+          if (write_complete && write_done) begin
+            bvalid_q <= 1'b1;
+            axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+            state <= WRITE_RESPONSE;
+          end else if (write_complete)
             state <= WRITE_PERFORM;
           else if (address_accept || data_accept)
             state <= WRITE_COLLECT;
@@ -130,14 +139,18 @@ module slc_axi_slave (
   // write holding registers
   always_ff @(posedge clk) begin
     if (address_accept)
-      write_address <= axi_awaddr[11:2];
+      held_address <= axi_awaddr[11:2];
     if (data_accept) begin
-      write_data <= axi_wdata;
-      write_strobe <= axi_wstrb;
+      held_data <= axi_wdata;
+      held_strobe <= axi_wstrb;
     end
   end
 
-  assign write_valid = state == WRITE_PERFORM;
+  // the write is presented in the cycle of its last handshake, so an ordinary register answers at the next edge
+  assign write_address = address_accept ? axi_awaddr[11:2] : held_address;
+  assign write_data = data_accept ? axi_wdata : held_data;
+  assign write_strobe = data_accept ? axi_wstrb : held_strobe;
+  assign write_valid = write_complete || state == WRITE_PERFORM;
   assign read_address = axi_araddr[11:2];
 
   // handshake outputs stay low for as long as the reset is asserted

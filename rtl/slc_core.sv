@@ -68,8 +68,7 @@ module slc_core #(
   logic [31:0]       broadcast_word;
   logic              broadcast_error;
 
-  logic              reader_valid;
-  logic              reader_bank;
+  logic              install_bank_busy;
   logic              install_take;
   logic              install_forced;
   logic [8:0]        install_bank_set;
@@ -147,8 +146,7 @@ module slc_core #(
     .alloc_id            (alloc_id),
     .alloc_bank_set      (alloc_bank_set),
     .alloc_address       (alloc_address),
-    .reader_valid        (reader_valid),
-    .reader_bank         (reader_bank),
+    .install_bank_busy   (install_bank_busy),
     .install_take        (install_take),
     .install_forced      (install_forced),
     .install_bank_set    (install_bank_set),
@@ -196,8 +194,7 @@ module slc_core #(
     .broadcast_index    (broadcast_index),
     .broadcast_word     (broadcast_word),
     .broadcast_error    (broadcast_error),
-    .reader_valid       (reader_valid),
-    .reader_bank        (reader_bank),
+    .install_bank_busy  (install_bank_busy),
     .install_take       (install_take),
     .install_forced     (install_forced),
     .install_bank_set   (install_bank_set),

@@ -28,8 +28,7 @@ module slc_lookup (
   output logic [39:0]      alloc_id,
   output logic [8:0]       alloc_bank_set,
   output logic [47:4]      alloc_address,
-  output logic             reader_valid,
-  output logic             reader_bank,
+  output logic             install_bank_busy,
   input  logic             install_take,
   input  logic             install_forced,
   input  logic [8:0]       install_bank_set,
@@ -89,7 +88,11 @@ module slc_lookup (
   logic [32:0]      write_result;
   logic             m_block;
 
+  logic             reader_valid;
+  logic             reader_bank;
   logic [8:0]       reader_bank_set;
+  logic             busy_stalled;
+  logic             busy_flowing;
   logic             read_blocked;
   logic             a_read_blocked;
   logic             read_done;
@@ -117,6 +120,11 @@ module slc_lookup (
   assign reader_bank = reader_bank_set[8];
   assign read_blocked = install_forced & (install_bank_set[8] == reader_bank);
   assign read_done = reader_valid & ~read_blocked;
+
+  // the reader's claim on the install bank, split on m_block so that only the last mux is late
+  assign busy_stalled = h_valid ? (h_bank_set[8] == install_bank_set[8]) : (a_valid & (a_bank_set[8] == install_bank_set[8]));
+  assign busy_flowing = (h_valid & ~h_fresh) ? (h_bank_set[8] == install_bank_set[8]) : (a_valid & (a_bank_set[8] == install_bank_set[8]));
+  assign install_bank_busy = m_block ? busy_stalled : busy_flowing;
   assign a_advance = a_valid & ~h_stay & ~read_blocked;
 
   // the same rule as a_advance, written with m_block low so that only m_block is late

@@ -30,8 +30,7 @@ module slc_miss_tracker (
   output logic [2:0]       broadcast_index,
   output logic [31:0]      broadcast_word,
   output logic             broadcast_error,
-  input  logic             reader_valid,
-  input  logic             reader_bank,
+  input  logic             install_bank_busy,
   output logic             install_take,
   output logic             install_forced,
   output logic [8:0]       install_bank_set,
@@ -117,7 +116,7 @@ module slc_miss_tracker (
   // install register
   assign response_tag = response_id[39:9];
   assign install_force = install_wait == 3'd4;
-  assign install_take = install_valid & (~reader_valid | (reader_bank != install_bank_set[8]) | install_force);
+  assign install_take = install_valid & (~install_bank_busy | install_force);
   assign install_forced = install_valid & install_force;
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 check-01: floorplan check on a damaged DEF
 ==========================================
 
-The check was run on a copy of the place-02 database written as DEF, in which only ``node_out[5]`` was moved east by two M7 tracks (from x = 119.760 um to 119.888 um)::
+The check was run on a copy of a place-02 database written as DEF, in which only ``node_out[5]`` was moved east by two M7 tracks (from x = 119.760 um to 119.888 um)::
 
     make flow-check CHECK_INPUT=build/flow/check/4_place_pin_moved.def
 

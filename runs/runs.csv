@@ -1,4 +1,4 @@
 run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC count,area (um2),utilisation (%),record
 place-01,placement,-34.8,-5770,,not routed,not routed,16787,62.5,runs/place-01.rst
-place-02,placement,1.6,0,5.7,not routed,not routed,17010,63.3,runs/place-02.rst
+place-02,placement,2.8,0,5.7,not routed,not routed,16929,63.0,runs/place-02.rst
 check-01,flow check on a DEF with node_out[5] moved,,,,,,,,runs/check-01.rst

@@ -18,6 +18,20 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports in functional use, held idle by scan_en = 0; half a clk cycle each way
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# every port in shift mode, against the 10 ns tester clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.sv"]

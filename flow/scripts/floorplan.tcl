@@ -23,7 +23,7 @@ set derived_height [expr {sqrt($needed / $aspect_ratio)}]
 set derived_width [expr {$derived_height * $aspect_ratio}]
 if {$outline_from_utilisation} {
   set core_height [expr {ceil($derived_height / 0.54) * 0.54}]
-  set core_width [expr {ceil($derived_width / 0.216) * 0.216}]
+  set core_width [expr {ceil($core_height * $aspect_ratio / 0.216 - 1e-6) * 0.216}]
 }
 set die_width [expr {$core_width + 2 * $ring_x}]
 set die_height [expr {$core_height + 2 * $ring_y}]
