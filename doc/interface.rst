@@ -182,6 +182,8 @@ Hits and misses
 
 A lookup misses when the identifier is not in its set. That is so before the identifier's first install after a main reset or an invalidate, after its way has been chosen as victim by another install into its set (tree pseudo-LRU over four ways, invalid ways first), after a fill error (an erroneous response is never installed) and after a parity error on its way. A record accepted at least 12 cycles after the acceptance of the fill response that installed its identifier, with no invalidate, reset or eviction of that way since, hits. A record accepted earlier than that can either hit or be served by the stored fill word, and in both cases it carries that fill's entry word. A set that has received at most four distinct identifiers since the last reset or invalidate never evicts.
 
+Each set keeps four valid bits and three replacement bits (p0, p1, p2), all cleared by the main reset. An invalidate clears the valid bits and keeps the replacement bits. Every hit on way w, and every install into way w, sets p0 to the inverse of w[1] and, when w[1] is 0, p1 to the inverse of w[0], otherwise p2 to the inverse of w[0]. An install goes into the lowest-numbered invalid way, or, with all four valid, into way {p0, p0 ? p2 : p1}. The victim is chosen when the install is written, from the state left by every earlier hit and install of the set. A hit updates the bits when its lookup finishes, about four cycles after acceptance, so the order of hits and installs that lie within a few cycles of each other is not defined here.
+
 Every miss of an identifier while a fill of it is outstanding merges into that fill, so at most one fill of an identifier is outstanding at a time. After a fill of an identifier has been installed, no further fill of it is requested until it has been evicted, invalidated or reset. The eight tracker entries give at most eight outstanding fills. A miss that finds all eight in use stops record acceptance until one frees, while the records already in the window keep leaving.
 
 Fill errors
@@ -310,7 +312,7 @@ The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of 32-bit 
 
 The counters are 32 bits wide, wrap, and are cleared by the main reset. ``HIT_COUNT`` plus ``MISS_COUNT`` equals the number of records that have finished their lookup.
 
-The main domain works from its own copies of ``enable``, ``parity_inject`` and the table base. A write to ``CTRL``, ``BASE_HI`` or ``DESC_COMMIT`` is answered on ``B`` only after the main domain has taken it: for ``CTRL`` once the copies are loaded and a requested invalidate has started, for ``BASE_HI`` once the base copy is loaded, for ``DESC_COMMIT`` once the descriptor is written. While the main domain is out of reset a ``DESC_COMMIT`` or ``CTRL`` write is answered within 12 ``cfg_clk`` cycles of its later ``AW`` or ``W`` handshake. A ``BASE_HI`` write waits in addition for every outstanding fill to return. For other writes the register changes, and ``axi_bvalid`` rises, at the first ``cfg_clk`` edge after the later of the ``AW`` and ``W`` handshakes, so the ``B`` handshake can come at the second edge after it. No record is accepted while ``enable`` is 0.
+The main domain works from its own copies of ``enable``, ``parity_inject`` and the table base. A write to ``CTRL``, ``BASE_HI`` or ``DESC_COMMIT`` is answered on ``B`` only after the main domain has taken it: for ``CTRL`` once the copies are loaded and a requested invalidate has started, for ``BASE_HI`` once the base copy is loaded, for ``DESC_COMMIT`` once the descriptor is written. While the main domain is out of reset a ``DESC_COMMIT`` or ``CTRL`` write is answered within 12 ``cfg_clk`` cycles of its later ``AW`` or ``W`` handshake. A ``BASE_HI`` write waits in addition for every outstanding fill to return. For other writes the register changes, and ``axi_bvalid`` rises, at the edge of the later of the ``AW`` and ``W`` handshakes, so the ``B`` handshake can come at the next ``cfg_clk`` edge. No record is accepted while ``enable`` is 0.
 
 The slave serves one access at a time. While idle it holds ``axi_awready`` and ``axi_wready`` high and ``axi_arready`` low. ``axi_arready`` rises in the cycle after ``axi_arvalid`` is seen with neither ``axi_awvalid`` nor ``axi_wvalid``, so a write offered together with a read goes first. Read data are taken at the ``AR`` handshake and ``axi_rvalid`` rises at that edge. Every ready stays low from the first accepted channel of an access until its ``B`` or ``R`` handshake. An access in progress when ``cfg_rst_n`` is asserted is dropped without a response, so the AXI master must be reset with ``cfg_rst_n``. ``STATUS`` bit 1 reads 1 from the ``B`` response of an invalidating write until the invalidate has finished, and an invalidate requested while one runs is merged into it.
 
