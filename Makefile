@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 YOSYS := yosys
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place flow-check vt-check early image ci clean-flow FORCE
+.PHONY: synth floorplan pdn place flow-check vt-check early image proof ci clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -94,8 +94,13 @@ image: $(FLOW_DIR)/4_place.odb
 early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/mrigal_slc.toml --early $<
 
-ci: place flow-check early
+# restructuring proof of the RTL against the tagged reference
+proof:
+	scripts/restructure_proof.sh reference rtl
+
+ci:
 	signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants
+	$(MAKE) place flow-check early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -160,7 +160,7 @@ The fold is ``id[17:9] ^ id[26:18] ^ id[35:27] ^ {5'b0, id[39:36]}``. The index 
 Fill port
 ~~~~~~~~~
 
-A miss sends one fill request with ``fill_req_addr[47:4] = table_base[47:4] + id[39:2]``, the 16-byte group that holds four consecutive identifiers, and ``fill_req_tag`` the tracker index. The response is a single beat. ``fill_rsp_data[32k+31:32k]`` is the entry word of the identifier whose bits 1:0 equal k. Each entry word holds the entry address in bits 21:0 and the descriptor index in bits 31:22. Responses can return in any order and at any time after their request. A response whose tag names no outstanding request is accepted and dropped, and ``DROP_COUNT`` counts it. ``fill_rsp_ready`` is low while the block is in main reset and while an earlier response still waits to be written into the cache, so a responder must hold its response until it is taken.
+A miss sends one fill request with ``fill_req_addr[47:4] = table_base[47:4] + id[39:2]``, the 16-byte group that holds four consecutive identifiers, and ``fill_req_tag`` the tracker index. The response is a single beat. ``fill_rsp_data[32k+31:32k]`` is the entry word of the identifier whose bits 1:0 equal k. Each entry word holds the entry address in bits 21:0 and the descriptor index in bits 31:22. Responses can return in any order and at any time after their request. A response whose tag names no outstanding request is accepted and dropped, and ``DROP_COUNT`` counts it. ``fill_rsp_ready`` is low while the block is in main reset, in the cycle after each accepted response, and while an earlier response still waits to be written into the cache, so a responder must hold its response until it is taken.
 
 The fill responder must be reset together with ``rst_n``. A response to a request that was made before a main reset must never arrive after it, because the tag is reused.
 
@@ -194,7 +194,7 @@ Every record of identifier X accepted no later than the acceptance of an error r
 Parity
 ~~~~~~
 
-The tag word holds even parity over tag bits 10:0, 21:11 and 30:22. While ``CTRL.parity_inject`` is set, every install writes parity bit 0 inverted. A lookup that reads such a way reports bit 185, treats the way as not hit and clears its valid bit, so the record misses and the identifier is fetched again. Lookups that read the set in the two cycles after the first one can report it as well.
+The tag word holds even parity over tag bits 10:0, 21:11 and 30:22. While ``CTRL.parity_inject`` is set, every install writes parity bit 0 inverted. A lookup that reads such a way reports bit 185, treats the way as not hit and clears its valid bit, so the record misses and the identifier is fetched again. The records directly behind the first in the lookup stages (at most two) can report it as well.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

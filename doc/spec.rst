@@ -105,7 +105,7 @@ Window and select loop
 
 The window holds ``WINDOW_DEPTH`` records (16, accepted range 12 to 20). Each entry holds the fields that reach the output, among them identifier bits 13:9, the entry word and status, its bank and set, its tracker index, a hold mask of one bit per tracker entry, a flag that the word is present, and a row of the age matrix.
 
-A miss holds every younger window record of its own set until its fill response has been accepted and its word delivered. Held records then issue oldest first, so records of one set leave in arrival order while records of other sets pass freely. A record entering the window is compared with the set of every tracker entry in the request or wait state, which fills its hold mask. The miss allocated at the previous edge is kept in the newest-miss register (valid, bank and set, tracker index) and compared with every window entry in the select cycle, so a record that entered behind it in the same set is held as well.
+A miss holds every younger window record of its own set until its fill response has been accepted and its word delivered. Held records then issue oldest first, so records of one set leave in arrival order while records of other sets pass freely. A record entering the window is compared with the set of every tracker entry in the request or wait state, which fills its hold mask. The miss allocated at the previous edge is kept in the newest-miss register (valid, bank and set) and compared with every window entry in the select cycle. For that one cycle it makes every window record of its bank and set ineligible, older ones included, and it sets no hold bit. The hold mask is formed in stage M from the tracker as it stands, so in this revision the register only delays records of the set by a cycle. It is kept because the reordering change narrows exactly this compare.
 
 The select loop is that compare, the eligibility of each entry, the oldest-eligible pick from the age matrix and the record mux into the issue register, all in one cycle. A second cycle would let a same-set record issue while its set is held. The hold match and the newest-miss register are kept in their own module (``slc_hold_match``). Each window entry keeps identifier bits 13:9 as live flops, because they reach the output status, and the later reordering change compares the newest miss against them.
 
@@ -138,7 +138,7 @@ The tracker has eight entries. Each holds the identifier, bank and set, the requ
 
 A miss whose identifier matches an entry in any state other than FREE merges into it. The request address is ``table_base[47:4] + id[39:2]``, computed once at allocation and kept in the entry, so a request held by ``fill_req_ready`` stays stable. Requests go out lowest index first. The response is one beat of four entry words, and the word selected by identifier bits 1:0 is installed.
 
-The word is broadcast when the response is accepted, not at the macro write. Window entries that wait on that tracker index take it, and every window entry clears its hold bit for that index. A record entering the window in the broadcast cycle takes the word if it merged into that index and has its hold bit for the index cleared whatever its identifier, because the broadcast that would clear it is already over. A record that matches an entry in INSTALL or RETIRE takes the stored word as it enters the window, so it neither requests a second fill nor waits for a broadcast that has passed. Hold bits are set only from entries in REQUEST or WAIT.
+The response is registered at the port, and the word is broadcast from that register in the cycle after the response is accepted, not at the macro write. Whether the tag names an entry in WAIT is decided at acceptance, so a request accepted at the same edge cannot turn a stray response into a real one. Window entries that wait on that tracker index take it, and every window entry clears its hold bit for that index. A record entering the window in the broadcast cycle takes the word if it merged into that index and has its hold bit for the index cleared whatever its identifier, because the broadcast that would clear it is already over. A record that matches an entry in INSTALL or RETIRE takes the stored word as it enters the window, so it neither requests a second fill nor waits for a broadcast that has passed. Hold bits are set only from entries in REQUEST or WAIT.
 
 The response waits in a one-entry install register, and ``fill_rsp_ready`` is low while it is full. The install takes its bank in a cycle when stage H is empty or reads the other bank and stage C is not reading that bank again during a stall. If no such cycle comes within four cycles the install is forced and the record in H waits one cycle. A stalled record in C whose bank was taken by an install reads its set again before it may advance. RETIRE lasts three cycles, which covers every record in H to M that read the bank before the write.
 

@@ -62,11 +62,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# utilisation as sign-off counts it, against the target with one point either way
-set utilisation [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
-result utilisation [expr {abs($utilisation - $target_utilisation) <= 0.01}] \
-  [format "%.1f%% (cells %.0f, taps %.0f, macros %.0f um2 over %.0f um2), target %.0f%%" \
-    [expr {100 * $utilisation}] $cell_area $tap_area $macro_area $core_area [expr {100 * $target_utilisation}]]
+# utilisation as sign-off counts it, on the placed scan netlist before timing repair, within one point of the target
+set prerepair_file [file join [file dirname $input] reports place_prerepair_area.txt]
+set prerepair_line ""
+if {[file exists $prerepair_file]} {
+  set channel [open $prerepair_file]
+  set prerepair_line [gets $channel]
+  close $channel
+}
+if {[scan $prerepair_line "prerepair_area cells %f taps %f macros %f" before_cells before_taps before_macros] == 3} {
+  set utilisation [expr {($before_cells + $before_taps + $before_macros) / $core_area}]
+  result utilisation [expr {abs($utilisation - $target_utilisation) <= 0.01}] \
+    [format "%.1f%% before repair (cells %.0f, taps %.0f, macros %.0f um2 over %.0f um2), target %.0f%%" \
+      [expr {100 * $utilisation}] $before_cells $before_taps $before_macros $core_area [expr {100 * $target_utilisation}]]
+} else {
+  result utilisation 0 "no readable $prerepair_file"
+}
+set placed_utilisation [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
+puts [format "INFO placed utilisation %.1f%% after repair" [expr {100 * $placed_utilisation}]]
 result outline [expr {abs(($die_right - $die_left) / ($die_top - $die_bottom) - $aspect_ratio) < 0.01}] \
   [format "die %.3f x %.3f um, core %.3f x %.3f um" [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
     [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
@@ -85,6 +98,38 @@ foreach inst $macros {
 }
 result macro_edges [expr {[llength $macros] == 20 && ![llength $bad]}] \
   "[llength $macros] macros, [llength $bad] not flush with a core edge [lrange $bad 0 3]"
+
+# macros legal: placed and fixed, on the manufacturing grid, apart from each other
+set bad {}
+set grid [$block getDbUnitsPerMicron]
+set grid_step [expr {int(0.001 * $grid)}]
+foreach inst $macros {
+  lassign [$inst getLocation] x y
+  if {![$inst isFixed] || $x % $grid_step || $y % $grid_step} {
+    lappend bad [$inst getName]
+  }
+  foreach other $macros {
+    if {$other ne $inst && [overlaps [dict get $macro_boxes $inst] [dict get $macro_boxes $other]]} {
+      lappend bad [$inst getName]
+    }
+  }
+}
+result macro_legal [expr {![llength $bad]}] "[llength [lsort -unique $bad]] macros unfixed, off grid or overlapping [lrange [lsort -unique $bad] 0 3]"
+
+# every supply pin of every instance on a supply net
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+result supplies [expr {![llength $unconnected]}] "[llength $unconnected] supply pins off their net [lrange $unconnected 0 3]"
 
 # pin edge of each macro from its signal pins, and the macro that faces it across the channel
 set bad {}

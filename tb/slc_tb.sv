@@ -260,6 +260,10 @@ module slc_tb;
   logic [23:0] ray_next;
   int rec_accepted;
 
+  // outcome predicted at send time: bit 0 checked, bit 1 served by a fill, bit 2 tag parity error
+  logic [2:0]  expect_kind [QN];
+  logic [39:0] expect_id [QN];
+
   always @(posedge clk) begin : source
     logic [31:0] r;
     r = rnd();
@@ -310,8 +314,27 @@ module slc_tb;
     end
   end
 
+  // the ray ID is the queue position, so it finds the prediction
+  always @(posedge clk) begin : outcome
+    int k;
+    if (!chaos && xlt_valid && xlt_ready) begin
+      k = int'(xlt_data[23:0]) % QN;
+      if (expect_kind[k][0] && int'(id_index(expect_id[k])) == watch_set)
+        $display("watch %0d ray %0h id %0h predicted %0d%0d observed %0d%0d", cycle, xlt_data[23:0], expect_id[k],
+                 expect_kind[k][2], expect_kind[k][1], xlt_data[185], xlt_data[186]);
+      if (expect_kind[k][0]) begin
+        if (xlt_data[186] != expect_kind[k][1] || xlt_data[185] != expect_kind[k][2])
+          model.fail($sformatf("ray %0h id %0h set %0h: replacement predicts bit 186 %0d bit 185 %0d, observed %0d %0d",
+                               xlt_data[23:0], expect_id[k], id_index(expect_id[k]), expect_kind[k][1], expect_kind[k][2],
+                               xlt_data[186], xlt_data[185]));
+        expect_kind[k] = 0;
+      end
+    end
+  end
+
   int trace_from;
   int trace_to;
+  int watch_set;
 
   always @(posedge clk)
     if (cycle >= trace_from && cycle <= trace_to)
@@ -395,6 +418,7 @@ module slc_tb;
 
   task automatic send(logic [39:0] id);
     q_id[q_tail % QN] = id;
+    expect_kind[q_tail % QN] = 0;
     q_tail++;
   endtask
 
@@ -1520,6 +1544,170 @@ module slc_tb;
     read_all();
   endtask
 
+  // replacement state of every set, kept in acceptance order
+  logic [39:0] way_id [512][4];
+  logic [3:0]  way_valid [512];
+  logic [3:0]  way_bad [512];
+  logic [2:0]  way_plru [512];
+
+  function automatic void shadow_reset();
+    for (int s = 0; s < 512; s++) begin
+      way_valid[s] = 0;
+      way_bad[s] = 0;
+      way_plru[s] = 0;
+    end
+  endfunction
+
+  function automatic void shadow_invalidate();
+    for (int s = 0; s < 512; s++) begin
+      way_valid[s] = 0;
+      way_bad[s] = 0;
+    end
+  endfunction
+
+  function automatic void shadow_touch(int s, logic [1:0] w);
+    way_plru[s][0] = ~w[1];
+    if (w[1])
+      way_plru[s][2] = ~w[0];
+    else
+      way_plru[s][1] = ~w[0];
+  endfunction
+
+  function automatic logic [1:0] shadow_victim(int s);
+    for (int w = 0; w < 4; w++)
+      if (!way_valid[s][w])
+        return 2'(w);
+    return {way_plru[s][0], way_plru[s][0] ? way_plru[s][2] : way_plru[s][1]};
+  endfunction
+
+  // one lookup and, on a miss, its install; returns {parity error, miss}
+  function automatic logic [1:0] shadow_lookup(logic [39:0] id, bit bad);
+    int s;
+    int hit;
+    bit parity;
+    logic [1:0] v;
+    s = int'(id_index(id));
+    parity = |(way_valid[s] & way_bad[s]);
+    way_valid[s] = way_valid[s] & ~way_bad[s];
+    way_bad[s] = 0;
+    hit = -1;
+    for (int w = 0; w < 4; w++)
+      if (way_valid[s][w] && way_id[s][w] == id)
+        hit = w;
+    if (hit >= 0) begin
+      shadow_touch(s, 2'(hit));
+      return {parity, 1'b0};
+    end
+    v = shadow_victim(s);
+    way_id[s][v] = id;
+    way_valid[s][v] = 1;
+    way_bad[s][v] = bad;
+    shadow_touch(s, v);
+    return {parity, 1'b1};
+  endfunction
+
+  task automatic send_predicted(logic [39:0] id, bit bad = 0);
+    int k;
+    k = q_tail % QN;
+    send(id);
+    expect_kind[k] = {shadow_lookup(id, bad), 1'b1};
+    expect_id[k] = id;
+  endtask
+
+  // visiting order of the sets, either at random or grouped by the low four set bits
+  int set_order [512];
+  logic [39:0] set_pool [512][6];
+
+  task automatic order_sets(bit by_member);
+    int j;
+    int tmp;
+    int groups [32];
+    if (by_member) begin
+      for (int g = 0; g < 32; g++)
+        groups[g] = g;
+      for (int m = 0; m < 16; m++) begin
+        for (int g = 31; g > 0; g--) begin
+          j = urand(0, g);
+          tmp = groups[g];
+          groups[g] = groups[j];
+          groups[j] = tmp;
+        end
+        for (int g = 0; g < 32; g++)
+          set_order[m * 32 + g] = groups[g] * 16 + m;
+      end
+    end else begin
+      for (int i = 0; i < 512; i++)
+        set_order[i] = i;
+      for (int i = 511; i > 0; i--) begin
+        j = urand(0, i);
+        tmp = set_order[i];
+        set_order[i] = set_order[j];
+        set_order[j] = tmp;
+      end
+    end
+  endtask
+
+  // one record per set, so two records of a set are 512 acceptances apart
+  task automatic sweep_round(int fresh_pct, bit bad = 0);
+    int s;
+    int k;
+    for (int i = 0; i < 512; i++) begin
+      s = set_order[i];
+      k = urand(0, 5);
+      if (chance(fresh_pct))
+        set_pool[s][k] = fresh(1'(s >> 8), 8'(s));
+      send_predicted(set_pool[s][k], bad);
+    end
+    while (queued() > 1024)
+      @(posedge clk);
+  endtask
+
+  // victims, hit updates, invalidate and parity clears over all 512 sets
+  task automatic t_replacement();
+    start();
+    defaults();
+    delay_min = 0;
+    delay_max = 2;
+    shadow_reset();
+    for (int s = 0; s < 512; s++)
+      for (int k = 0; k < 6; k++)
+        set_pool[s][k] = fresh(1'(s >> 8), 8'(s));
+
+    // random order, sets filling from empty
+    order_sets(0);
+    for (int round = 0; round < 10; round++)
+      sweep_round(5);
+    drain();
+
+    // sets grouped by member, so installs meet lookups of the same member in other groups
+    order_sets(1);
+    for (int round = 0; round < 5; round++)
+      sweep_round(5);
+    drain();
+
+    // invalidate keeps the replacement bits
+    wreg(REG_CTRL, 32'h3);
+    shadow_invalidate();
+    order_sets(0);
+    for (int round = 0; round < 4; round++)
+      sweep_round(5);
+    drain();
+
+    // one bad way in every set, found by the next lookup of the set
+    wreg(REG_CTRL, 32'h5);
+    cycles(10);
+    sweep_round(100, 1);
+    drain();
+    wreg(REG_CTRL, 32'h1);
+    cycles(14);
+    order_sets(1);
+    for (int round = 0; round < 4; round++)
+      sweep_round(5);
+    drain();
+    cycles(30);
+    read_all();
+  endtask
+
   // everything at random
   task automatic t_random();
     int action;
@@ -1633,6 +1821,8 @@ module slc_tb;
       trace_from = -1;
     if (!$value$plusargs("trace_to=%d", trace_to))
       trace_to = -2;
+    if (!$value$plusargs("watch_set=%d", watch_set))
+      watch_set = -1;
     unexpected_wanted = 0;
     defaults();
     $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
@@ -1648,6 +1838,7 @@ module slc_tb;
       "cfg_reset": t_cfg_reset();
       "both_reset": t_both_reset();
       "random": t_random();
+      "replacement": t_replacement();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     if (model.pend_n != 0 || queued() != 0)

@@ -13,6 +13,25 @@ source flow/scripts/scan_stitch.tcl
 repair_tie_fanout -separation 1 [join $tie_hi /]
 repair_tie_fanout -separation 1 [join $tie_lo /]
 
+# utilisation before timing repair, where the outline is fixed
+set prerepair_cells 0.0
+set prerepair_taps 0.0
+set prerepair_macros 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set prerepair_macros [expr {$prerepair_macros + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set prerepair_taps [expr {$prerepair_taps + $area}]
+  } elseif {![$master isFiller]} {
+    set prerepair_cells [expr {$prerepair_cells + $area}]
+  }
+}
+set report [open $reports/place_prerepair_area.txt w]
+puts $report [format "prerepair_area cells %.3f taps %.3f macros %.3f" $prerepair_cells $prerepair_taps $prerepair_macros]
+close $report
+
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
 repair_design

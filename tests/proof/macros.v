@@ -1,0 +1,11 @@
+(* blackbox *)
+module fakeram7_256x34 (output [33:0] rd_out, input [7:0] addr_in, input we_in, input [33:0] wd_in, input clk, input ce_in);
+endmodule
+
+(* blackbox *)
+module fakeram7_256x32 (output [31:0] rd_out, input [7:0] addr_in, input we_in, input [31:0] wd_in, input clk, input ce_in);
+endmodule
+
+(* blackbox *)
+module fakeram_256x64 (output [63:0] rd_out, input [7:0] addr_in, input we_in, input [63:0] wd_in, input clk, input ce_in);
+endmodule
