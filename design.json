@@ -71,7 +71,7 @@
       "+test=cfg_reset",
       "+test=both_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=replacement"
     ]
   },
   "spec": "doc/spec.rst",
@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -46,7 +46,8 @@ yosys -q -l $work/miter.log >/dev/null 2>&1 -p "
   techmap
   opt -fast
   dffunmap
-  setundef -undriven -init -zero
+  setundef -undriven -zero
+  setundef -init -zero
   setundef -zero
   aigmap
   opt_clean

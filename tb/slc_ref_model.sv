@@ -48,8 +48,8 @@ module slc_ref_model
 );
 
   localparam int NREC = 4096;
-  localparam int NID = 8192;
-  localparam int NFILL = 8192;
+  localparam int NID = 16384;
+  localparam int NFILL = 16384;
   localparam int NVER = 8;
   localparam int NDVER = 8;
   localparam int NHIST = 4096;
@@ -203,6 +203,7 @@ module slc_ref_model
   int          wr_didx;
   bit          wr_inval;
   bit          wr_main_reset;
+  bit          wr_fill_seen;
   bit          b_seen;
   int          b_first;
   logic [1:0]  b_resp_q;
@@ -560,6 +561,8 @@ module slc_ref_model
     end
     if (tag_fill[fill_req_tag] >= 0)
       fail($sformatf("fill request reuses tag %0d while it is outstanding", fill_req_tag));
+    if (wr_taken && wr_kind == 3)
+      wr_fill_seen = 1;
     tag_fill[fill_req_tag] = f;
     last_activity = cycle;
     if (debug)
@@ -873,6 +876,10 @@ module slc_ref_model
       3: begin
         c_base_hi = (c_base_hi & ~m[15:0]) | (w_data_q[15:0] & m[15:0]);
         if (w_strb_q != 0) begin
+          wr_fill_seen = fills_in_flight() > 0 || req_pending;
+          for (int k = 0; k < 8; k++)
+            if (tag_done[k] + 12 >= wr_h)
+              wr_fill_seen = 1;
           c_base_committed = {c_base_hi, c_base_lo};
           wr_ver[2] = v_n[2];
           ver_push(2, {c_base_committed, 4'd0}, wr_h, NEVER);
@@ -908,7 +915,8 @@ module slc_ref_model
     if (!main_side) begin
       if (b_first != wr_h + 2)
         fail($sformatf("write to %03h answered %0d cfg_clk cycles after it was taken, expected 1 (aw %0d w %0d b %0d)", aw_addr_q, waited, aw_t, w_t, b_first));
-    end else if ((wr_ver[0] >= 0 || wr_dver >= 0) && !wr_main_reset && !in_main_reset_window(wr_h - 8, b_first)) begin
+    end else if ((wr_ver[0] >= 0 || wr_dver >= 0 || (wr_ver[2] >= 0 && !wr_fill_seen)) && !wr_main_reset
+                 && !in_main_reset_window(wr_h - 8, b_first)) begin
       if (waited > 12)
         fail($sformatf("write to %03h answered %0d cfg_clk cycles after it was taken, more than 12", aw_addr_q, waited));
       if (wr_kind == 7 && waited > commit_wait_max)

@@ -1337,6 +1337,15 @@ module slc_tb;
       drain();
     end
 
+    // base load under a continuous hit stream, which acceptance must stop for
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 600; i++)
+        send(pool_pick());
+      cycles(40 + 7 * round);
+      set_base(random_base());
+      drain();
+    end
+
     // BASE_HI waits for outstanding fills
     hold = 1;
     release_mask = 0;
@@ -1647,19 +1656,59 @@ module slc_tb;
     end
   endtask
 
-  // one record per set, so two records of a set are 512 acceptances apart
-  task automatic sweep_round(int fresh_pct, bit bad = 0);
-    int s;
-    int k;
-    for (int i = 0; i < 512; i++) begin
-      s = set_order[i];
-      k = urand(0, 5);
-      if (chance(fresh_pct))
-        set_pool[s][k] = fresh(1'(s >> 8), 8'(s));
-      send_predicted(set_pool[s][k], bad);
-    end
+  // one record per set in every round, so two records of a set are 512 acceptances apart
+  task automatic round_done();
     while (queued() > 1024)
       @(posedge clk);
+  endtask
+
+  task automatic renew_pool();
+    for (int s = 0; s < 512; s++)
+      for (int k = 0; k < 6; k++)
+        set_pool[s][k] = fresh(1'(s >> 8), 8'(s));
+  endtask
+
+  // the same sequence of six identifiers in every set; letter k stands for identifier k of the set
+  task automatic sweep_program(string steps);
+    int s;
+    for (int step = 0; step < steps.len(); step++) begin
+      for (int i = 0; i < 512; i++) begin
+        s = set_order[i];
+        send_predicted(set_pool[s][steps[step] - "A"]);
+      end
+      round_done();
+    end
+  endtask
+
+  task automatic sweep_random(int rounds, int fresh_pct, bit bad = 0);
+    int s;
+    int k;
+    for (int round = 0; round < rounds; round++) begin
+      for (int i = 0; i < 512; i++) begin
+        s = set_order[i];
+        k = urand(0, 5);
+        if (chance(fresh_pct))
+          set_pool[s][k] = fresh(1'(s >> 8), 8'(s));
+        send_predicted(set_pool[s][k], bad);
+      end
+      round_done();
+    end
+  endtask
+
+  // the identifier held in one way of every set, valid or not
+  task automatic sweep_ways(int rounds, bit valid_only);
+    int s;
+    int w;
+    for (int round = 0; round < rounds; round++) begin
+      for (int i = 0; i < 512; i++) begin
+        s = set_order[i];
+        w = (round + (valid_only ? s : 0)) % 4;
+        if (valid_only && !way_valid[s][w])
+          w = (w + 1) % 4;
+        send_predicted(way_id[s][w]);
+      end
+      round_done();
+    end
   endtask
 
   // victims, hit updates, invalidate and parity clears over all 512 sets
@@ -1669,40 +1718,36 @@ module slc_tb;
     delay_min = 0;
     delay_max = 2;
     shadow_reset();
-    for (int s = 0; s < 512; s++)
-      for (int k = 0; k < 6; k++)
-        set_pool[s][k] = fresh(1'(s >> 8), 8'(s));
 
-    // random order, sets filling from empty
+    // from the main reset, a sequence that tells every replacement bit and valid bit apart
+    renew_pool();
     order_sets(0);
-    for (int round = 0; round < 10; round++)
-      sweep_round(5);
+    sweep_program("FCABBDFADEBFDAFC");
     drain();
 
     // sets grouped by member, so installs meet lookups of the same member in other groups
     order_sets(1);
-    for (int round = 0; round < 5; round++)
-      sweep_round(5);
+    sweep_random(8, 10);
     drain();
 
-    // invalidate keeps the replacement bits
+    // invalidate clears every set and keeps the replacement bits
     wreg(REG_CTRL, 32'h3);
     shadow_invalidate();
     order_sets(0);
-    for (int round = 0; round < 4; round++)
-      sweep_round(5);
+    sweep_ways(4, 0);
+    sweep_ways(2, 1);
     drain();
 
-    // one bad way in every set, found by the next lookup of the set
+    // one bad way in every set, cleared by the next lookup of the set
     wreg(REG_CTRL, 32'h5);
     cycles(10);
-    sweep_round(100, 1);
+    sweep_random(1, 100, 1);
     drain();
     wreg(REG_CTRL, 32'h1);
     cycles(14);
     order_sets(1);
-    for (int round = 0; round < 4; round++)
-      sweep_round(5);
+    sweep_random(1, 0);
+    sweep_ways(3, 1);
     drain();
     cycles(30);
     read_all();

@@ -7,13 +7,7 @@ set_dont_use $place_dont_use
 # RVT cells are loaded only for the RTL's clock gates
 set_dont_use [get_lib_cells -filter "name !~ ICG*" */*_ASAP7_75t_R]
 
-# global placement at the slow corner, then scan by location
-global_placement -timing_driven -density $place_density
-source flow/scripts/scan_stitch.tcl
-repair_tie_fanout -separation 1 [join $tie_hi /]
-repair_tie_fanout -separation 1 [join $tie_lo /]
-
-# utilisation before timing repair, where the outline is fixed
+# utilisation of the scan netlist before any repair, where the outline is fixed
 set prerepair_cells 0.0
 set prerepair_taps 0.0
 set prerepair_macros 0.0
@@ -32,6 +26,12 @@ set report [open $reports/place_prerepair_area.txt w]
 puts $report [format "prerepair_area cells %.3f taps %.3f macros %.3f" $prerepair_cells $prerepair_taps $prerepair_macros]
 close $report
 
+# global placement at the slow corner, then scan by location
+global_placement -timing_driven -density $place_density
+source flow/scripts/scan_stitch.tcl
+repair_tie_fanout -separation 1 [join $tie_hi /]
+repair_tie_fanout -separation 1 [join $tie_lo /]
+
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
 repair_design
@@ -47,4 +47,6 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 tee -file $reports/place_area.txt -quiet {report_design_area}
 report_cell_usage -file $reports/place_cells.txt
+# supplies of the cells that repair added
+global_connect
 write_db $::env(FLOW_OUTPUT)
