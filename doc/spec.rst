@@ -103,7 +103,7 @@ Valid bits and a 3-bit tree pseudo-LRU for each of the 512 sets are held in flop
 Window and select loop
 ----------------------
 
-The window holds ``WINDOW_DEPTH`` records (16, accepted range 12 to 20). Each entry holds the fields that reach the output, among them identifier bits 13:9, the entry word and status, its bank and set, its tracker index, a hold mask of one bit per tracker entry, a flag that the word is present, and a row of the age matrix.
+The window holds ``WINDOW_DEPTH`` records (15, set from the first synthesis within the accepted range of 12 to 20). Each entry holds the fields that reach the output, among them identifier bits 13:9, the entry word and status, its bank and set, its tracker index, a hold mask of one bit per tracker entry, a flag that the word is present, and a row of the age matrix.
 
 A miss holds every younger window record of its own set until its fill response has been accepted and its word delivered. Held records then issue oldest first, so records of one set leave in arrival order while records of other sets pass freely. A record entering the window is compared with the set of every tracker entry in the request or wait state, which fills its hold mask. The miss allocated at the previous edge is kept in the newest-miss register (valid, bank and set) and compared with every window entry in the select cycle. For that one cycle it makes every window record of its bank and set ineligible, older ones included, and it sets no hold bit. The hold mask is formed in stage M from the tracker as it stands, so in this revision the register only delays records of the set by a cycle. It is kept because the reordering change narrows exactly this compare.
 
@@ -177,7 +177,7 @@ The 528-bit bus enters on the north edge, passes two register stages (``node_sta
 Floorplan
 ---------
 
-The first outline is derived from area. The plan estimated about 10,300 scan flops at 0.3645 um2 (3,750 um2), 17,000 other cells at about 0.08 um2 (1,360 um2), 230 um2 of taps and 8,618 um2 of macros. At 52% utilisation that needs 26,850 um2 of core, so the core is 232 x 116 um (26,912 um2) in a die of 240 x 120 um, with a ring of 4 um east and west and 2 um north and south. Utilisation counts standard cells, taps and macros over the core. The outline is recomputed from the placed, scan-inserted netlist at RTL freeze, before timing repair, and fixed then.
+The outline is derived from area at 52% utilisation. The scan-swapped netlist holds 7,511 um2 of standard cells, the taps 68 um2 and the macros 8,618 um2, so the core needs 31,150 um2. At 2:1 that is a core of 250.56 x 125.28 um (1,160 sites by 232 rows) in a die of 258.56 x 129.28 um, with the same ring as below, and placement measures 51.7% before repair and 54.3% after it. The first outline, derived from the plan's estimates, was too small for the real netlist. The plan estimated about 10,300 scan flops at 0.3645 um2 (3,750 um2), 17,000 other cells at about 0.08 um2 (1,360 um2), 230 um2 of taps and 8,618 um2 of macros. At 52% utilisation that needs 26,850 um2 of core, so the core is 232 x 116 um (26,912 um2) in a die of 240 x 120 um, with a ring of 4 um east and west and 2 um north and south. Utilisation counts standard cells, taps and macros over the core. The outline is recomputed from the placed, scan-inserted netlist at RTL freeze, before timing repair, and fixed then.
 
 .. list-table::
    :header-rows: 1
@@ -240,4 +240,40 @@ Size
    * - Total
      - 27,300
 
-The planned size of the block is about 48,000 cells. The first synthesis counts the cells, and ``WINDOW_DEPTH`` is then set within 12 to 20 to come nearest to that figure while the select loop still closes in one cycle. No logic is added to reach a size.
+The planned size of the block is about 48,000 cells. The first synthesis of the full RTL gave 48,671 cells at a depth of 16 and 47,978 at a depth of 15, so ``WINDOW_DEPTH`` is 15, which comes within 22 cells of the plan. The select loop closes at placement at that depth. No logic is added to reach a size. The plan's estimate was low mainly in the valid and replacement state, whose two 512-way read ports and per-set update logic take about half of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (synthesis, ``WINDOW_DEPTH`` 15)
+     - Cells
+     - Flops
+   * - Valid and replacement state (``slc_set_state``)
+     - 25,365
+     - 3,584
+   * - Window and select loop (``slc_window``, ``slc_hold_match``)
+     - 6,580
+     - 2,494
+   * - Miss tracker and fill port (``slc_miss_tracker``)
+     - 3,911
+     - 1,312
+   * - Lookup pipeline, compare and way select (``slc_lookup``)
+     - 3,803
+     - 647
+   * - Output stage and skid buffer (``slc_output``)
+     - 2,907
+     - 579
+   * - Node-return stages (``slc_node_return``)
+     - 2,112
+     - 1,056
+   * - Counters (``slc_counters``)
+     - 895
+     - 192
+   * - Top, descriptor table, AXI4-Lite slave, configuration bridge, resets and clock gates
+     - 2,405
+     - 520
+   * - Total
+     - 47,978
+     - 10,384
+
+These are synthesised cells, before scan, repair buffers and the clock tree.

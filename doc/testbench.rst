@@ -41,9 +41,11 @@ The model watches the ports and keeps the accepted records, the fill requests an
 - Bit 185 appears only in a set holding a way written while ``parity_inject`` was set, and is reported by the first lookup 12 or more cycles after that install.
 - The descriptor is a value that the descriptor write rules allow at the record's acceptance and first presentation.
 
+The replacement run also predicts every lookup. For each of the 512 sets the bench keeps the identifier and valid bit of every way and the bits p0, p1 and p2, and updates them in acceptance order by the rules of the interface page. An invalidate clears only the valid bits, and a lookup of a set with a bad valid way clears that way before it compares. The predicted bits 186 and 185 are stored under the record's ray ID and compared with the output. Two records of one set are always 512 acceptances apart, so every earlier install of the set has been written and every earlier hit has updated the bits before the next lookup.
+
 The tracker counts as possibly full when the tags in use, plus fills answered in the last 10 cycles, plus pending records that could still allocate, reach eight. While it is, the model accepts any lookup time, because the stalled stages read their sets again.
 
-It also checks that a fill request names a pending miss of an identifier with no fill outstanding and no good install, at the address from an allowed base, and that its tag is free. It checks that the request and ``xlt_*`` hold valid and data until the transfer, that ``B`` and ``R`` hold theirs, and the response codes and read data of every register. Counters are compared exactly when the block has been idle for 20 cycles, ``STALL_COUNT`` only against the stalls that were possible. Records accepted from the ``B`` of an invalidate until its fills have returned are failures. ``node_out`` is compared with ``node_in`` of two cycles earlier at every edge from the third, through every reset.
+It also checks that a fill request names a pending miss of an identifier with no fill outstanding and no good install, at the address from an allowed base, and that its tag is free. A ``BASE_HI`` write made with no fill outstanding, none answered in the 12 cycles before it and none requested until its ``B`` response must be answered within 12 ``cfg_clk`` cycles, as a ``CTRL`` write is. It checks that the request and ``xlt_*`` hold valid and data until the transfer, that ``B`` and ``R`` hold theirs, and the response codes and read data of every register. Counters are compared exactly when the block has been idle for 20 cycles, ``STALL_COUNT`` only against the stalls that were possible. Records accepted from the ``B`` of an invalidate until its fills have returned are failures. ``node_out`` is compared with ``node_in`` of two cycles earlier at every edge from the third, through every reset.
 
 During a main reset, from the fourth edge after ``rst_n`` falls to the second edge after it rises, ``rec_ready``, ``xlt_valid``, ``fill_req_valid`` and ``fill_rsp_ready`` must be low. The same holds for ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` over the configuration reset, counted in ``cfg_clk`` edges. The record source and the fill responder keep offering transfers through the resets. Records in the block when the main reset takes effect are dropped from the expected set.
 
@@ -75,7 +77,7 @@ Runs
      - random ``xlt_ready`` and ``fill_req_ready`` with descriptor writes, ``xlt_ready`` low for 300 cycles, one identifier at full rate while its descriptor is rewritten 16 times
      - O3, O4
    * - ``+test=config``
-     - reset values, byte strobes, read-only and unmapped addresses, read and write in one cycle, descriptor loads with ``axi_bready`` low at random, ``enable`` cleared under traffic, table base written as two words while hits flow, ``BASE_HI`` with a fill outstanding, ``DESC_COMMIT`` without strobes
+     - reset values, byte strobes, read-only and unmapped addresses, read and write in one cycle, descriptor loads with ``axi_bready`` low at random, ``enable`` cleared under traffic, table base written as two words while hits flow, ``BASE_HI`` under a continuous hit stream, ``BASE_HI`` with a fill outstanding, ``DESC_COMMIT`` without strobes
      -
    * - ``+test=main_reset``
      - ``rst_n`` alone in mid-traffic with fills outstanding, ``STATUS`` during a long reset, and a sweep of the reset over every cycle of ``CTRL``, ``DESC_COMMIT`` and ``BASE_HI`` writes; ``rec_ready`` must return without a register write
@@ -89,11 +91,11 @@ Runs
    * - ``+test=random +seed=1``
      - 40 episodes of random traffic and knobs with resets, invalidates, base changes, descriptor writes, errors, unexpected responses and eviction pools
      - all
-   * - ``+test=random +seed=2``
-     - the same with other choices
-     - all
+   * - ``+test=replacement``
+     - every one of the 512 sets, one record per set in each round: a 16-step sequence of six identifiers from the main reset, chosen so that any single stuck or wrongly updated replacement or valid bit of a set changes some outcome, random rounds with the sets ordered by the low four set bits, an invalidate followed by the identifiers held before it, and one install with ``parity_inject`` set in every set followed by its discovery; every record's bit 186 and bit 185 predicted
+     - victims, hit updates, invalid ways first
 
-Each run takes well under a second of Verilator time on the full design. The options ``+debug``, ``+gap_log`` and ``+trace_from=N +trace_to=M`` print port events for triage.
+Each run takes well under a second of Verilator time on the full design. The options ``+debug``, ``+gap_log`` and ``+trace_from=N +trace_to=M`` print port events for triage, and ``+watch_set=N`` prints the predicted and observed outcome of every record of set N in the replacement run.
 
 Figures
 -------
@@ -129,12 +131,14 @@ Figures
 Known weaknesses
 ----------------
 
-- The victim among four valid ways is not predicted. In a set that has received more than four identifiers, a lookup may miss at any time, and only the word, order and fill rules are checked there.
+- The victim among four valid ways is predicted only in the replacement run, where the records of a set are far apart. In the other runs, a set that has received more than four identifiers may miss at any time, and only the word, order and fill rules are checked there.
+- The replacement bits left by a reset or an invalidate cannot be seen at the ports, because the four installs that refill a set overwrite all three.
+- A set whose state is also written by a lookup of another group's set in the cycle of an install is found only when the random rounds happen to line up a hit of that member with the install.
 - Bit 185 is checked only for one bad way at a time in a set, with ``parity_inject`` changed while the block is idle.
 - The lookup time of a record is taken to be at most four cycles after acceptance while the tracker cannot be full. Under a possible stall, hit or miss around an install is not judged.
 - ``STALL_COUNT`` is checked only for being zero when no stall was possible, nonzero after the cold-cache stall, and no larger than the cycles since reset. ``STATUS.invalidate_busy`` is not required to clear within a bound.
 - Reserved register bits are not checked, and unexpected responses carry no error flag, so whether ``FILL_ERROR_COUNT`` counts them is left open.
 - ``axi_rready`` is always high, and ``axi_bready`` is held low at random only while the config run loads its descriptors.
 - Scan is not exercised. ``scan_en``, ``scan_mode`` and ``scan_in`` are tied to 0.
-- No run makes the newest-miss compare of the select loop necessary. With it removed, every run still passes, because a record entering after a miss already finds the miss pending in the tracker.
+- No run makes the newest-miss compare of the select loop necessary. With it removed, every run still passes, because a record entering after a miss already finds the miss pending in the tracker. A wrong set in that compare only keeps records of another set out of one select cycle while the window holds a backlog, and the interface page gives no timing there.
 - Icarus compiles the bench and runs the workload, but not every run, because of its string support.

@@ -1,5 +1,5 @@
 module mrigal_slc #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 15
 ) (
   input  logic         clk,
   input  logic         cfg_clk,

@@ -1719,10 +1719,10 @@ module slc_tb;
     delay_max = 2;
     shadow_reset();
 
-    // from the main reset, a sequence that tells every replacement bit and valid bit apart
+    // from the main reset, a sequence in which any single wrong replacement or valid bit shows
     renew_pool();
     order_sets(0);
-    sweep_program("FCABBDFADEBFDAFC");
+    sweep_program("EFACBADFBFBCEBAF");
     drain();
 
     // sets grouped by member, so installs meet lookups of the same member in other groups
