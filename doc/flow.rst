@@ -52,13 +52,13 @@ Mapping is for the slow corner (SS, 0.63 V, 100 C), LVT only, with ABC driven by
 Floorplan
 ---------
 
-The outline follows from area. The first outline is a core of 232 x 116 um in a die of 240 x 120 um, with a ring of 4 um east and west and 2 um north and south. The core is snapped to the site grid (0.054 x 0.27 um), which gives 231.93 x 115.83 um. The floorplan stage also writes the outline that the synthesized area would need at 52% utilisation to ``floorplan_outline.txt``:
+The outline follows from area. With ``outline_from_utilisation`` set, as it is now, the floorplan stage derives the core from the synthesized, scan-swapped area at 52% utilisation and a 2:1 aspect, snapped to the site grid with the width exactly twice the height, inside a ring of 4 um east and west and 2 um north and south. For the current netlist that is a core of 250.56 x 125.28 um in a die of 258.56 x 129.28 um. With the setting cleared, the first outline of the plan (core 232 x 116 um, die 240 x 120 um) is used. The floorplan stage also writes the outline that the synthesized area would need at 52% utilisation to ``floorplan_outline.txt``:
 
 .. math::
 
    A_{core} = \frac{A_{macros} + A_{cells} + A_{scan} + A_{taps}}{0.52}, \qquad W = \sqrt{2 A_{core}}, \qquad H = W / 2
 
-where the scan term is the area added by swapping each ``DFFHQNx1`` (0.2916 um2) for ``SDFHx1`` (0.3645 um2). Setting ``outline_from_utilisation`` to 1 makes the floorplan use that outline.
+where the scan term is the area added by swapping each ``DFFHQNx1`` (0.2916 um2) for ``SDFHx1`` (0.3645 um2). The floorplan check judges utilisation on the area that the placement stage records before any repair, within one point of 52%.
 
 Every flop is swapped for the scan flop of the same drive by ``scan_swap.tcl``. Its ``SE`` goes to ``scan_en``, and its ``SI`` is looped to its own ``QN`` until the chains are stitched.
 
