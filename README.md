@@ -14,14 +14,14 @@ Open, so the block is not signed off: clock trees, hold repair, routing, GDS and
 
 ## Targets and results
 
-Figures are from commit eb7e545 unless the run says otherwise.
+Figures are from commit eb7e545 (RTL, bench and flow unchanged since) unless the run says otherwise. `make ci` on a clean clone of 6fefe95 gave the same bench, mutant, placement and check figures in 10 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit throughput | 100% | 100% | `signoff run --only design,bench` (bench, workload run) |
 | Hit latency | at most 7 cycles | 6 cycles | same run |
 | Bench | every run passes | 12 of 12 | same run |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --only design,bench,mutants`, bench of eb7e545 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make ci` on a clean clone of 6fefe95 |
 | Coverage (from RTL freeze) | 90% lines and branches | 100% lines, 98.2% branches | `signoff run --only mutants,coverage` at bff53e8 |
 | Planned size | about 48,000 cells | 47,978 synthesised | `make synth` (runs/place-03.rst) |
 | Setup at SS, placed, ideal clocks, 5% OCV, 35 ps | WNS no worse than -55 ps | +0.2 ps, TNS 0 | `make place` (runs/place-03.rst) |
@@ -44,7 +44,7 @@ The project needs the installed `signoff` command, which is its sign-off, with Y
 
     make ci
 
-This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants`, then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It takes about 12 minutes on 15 cores. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the tag `reference`.
+This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants`, then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It took 10 minutes on 15 cores. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the tag `reference`.
 
 ## Layout of the repository
 
