@@ -314,6 +314,17 @@ module slc_tb;
     end
   end
 
+  // edges of acceptance and transfer, by queue position
+  int accept_at [QN];
+  int out_at [QN];
+
+  always @(posedge clk) begin : stamps
+    if (!chaos && rec_valid && rec_ready)
+      accept_at[int'(rec_data[63:40]) % QN] = cycle;
+    if (!chaos && xlt_valid && xlt_ready)
+      out_at[int'(xlt_data[23:0]) % QN] = cycle;
+  end
+
   // the ray ID is the queue position, so it finds the prediction
   always @(posedge clk) begin : outcome
     int k;
@@ -414,6 +425,12 @@ module slc_tb;
     tag_count++;
     m = mix32(32'(tag_count) ^ 32'(seed << 20));
     return make_id({m[30:16], 16'(tag_count)}, bank, set);
+  endfunction
+
+  function automatic logic [39:0] fresh_low(logic bank, logic [7:0] set, logic [3:0] low);
+    logic [39:0] id;
+    id = fresh(bank, set);
+    return make_id({id[39:13], low}, bank, set);
   endfunction
 
   task automatic send(logic [39:0] id);
@@ -726,6 +743,13 @@ module slc_tb;
     int order [4];
     int tmp;
     int j;
+    logic [39:0] c;
+    logic [8:0] newest_set;
+    int first;
+    int second;
+    int due;
+    int issued;
+    bit waiting;
     start();
     defaults();
     for (int i = 0; i < 4; i++)
@@ -865,6 +889,66 @@ module slc_tb;
     send(a);
     send(b);
     drain();
+
+    // A new miss keeps its whole set out of the next select cycle, older records included, so while the
+    // records released by an earlier fill of the set are still leaving, the oldest waiting record of another
+    // set must take that cycle. The set's identifiers share their low four tag bits, so the reordering
+    // change gives the same order.
+    for (int variant = 0; variant < 4; variant++) begin
+      case (variant)
+        0: newest_set = 9'h1ff;
+        1: newest_set = 9'h000;
+        2: newest_set = 9'h0aa;
+        default: newest_set = 9'h155;
+      endcase
+      a = fresh_low(newest_set[8], newest_set[7:0], 4'(variant));
+      b = fresh_low(newest_set[8], newest_set[7:0], 4'(variant));
+      c = fresh_low(newest_set[8], newest_set[7:0], 4'(variant));
+      x = fresh(~newest_set[8], newest_set[7:0] ^ 8'h5a);
+      send(b);
+      send(x);
+      drain();
+      cycles(16);
+      hold = 1;
+      release_mask = 0;
+      r0 = fill_requests;
+      first = q_tail;
+      send(a);
+      for (int i = 0; i < 10; i++)
+        send(b);
+      wait_requests(r0 + 1);
+      cycles(20);
+      o0 = fill_responses;
+      release_id(a);
+      while (fill_responses == o0)
+        @(posedge clk);
+      send(x);
+      send(x);
+      second = q_tail;
+      send(c);
+      send(x);
+      send(x);
+      hold = 0;
+      drain();
+
+      // the second miss enters the window at E3 after its acceptance, so the record issued at E4 moves at E7
+      due = accept_at[second % QN] + 7;
+      issued = -1;
+      waiting = 0;
+      for (int q = first; q < q_tail; q++) begin
+        if (out_at[q % QN] == due)
+          issued = q;
+        if (q < second && id_index(q_id[q % QN]) == newest_set && out_at[q % QN] > due)
+          waiting = 1;
+      end
+      if (!waiting)
+        model.fail($sformatf("set %0h: no older record of the set was waiting when its second miss entered the window", newest_set));
+      else if (issued < 0)
+        model.fail($sformatf("set %0h: no record was issued in the select cycle after its second miss", newest_set));
+      else if (id_index(q_id[issued % QN]) == newest_set)
+        model.fail($sformatf("set %0h: ray %0h of the set was issued in the select cycle after a new miss of the set",
+                             newest_set, issued));
+    end
 
     // random traffic, out-of-order fills, four identifiers a set
     make_pool(96, 4, 5, 60);
@@ -1269,6 +1353,8 @@ module slc_tb;
   endtask
 
   // register map and the table base
+  localparam int HIT_TARGET = (1 << 20) + 256;
+
   task automatic t_config();
     logic [31:0] d;
     logic [1:0] bresp;
@@ -1382,6 +1468,24 @@ module slc_tb;
       send(pool_pick());
     drain();
     cycles(30);
+    read_all();
+
+    // HIT_COUNT past bit 20, at one hit a cycle
+    max_cycles = cycle + 2 * HIT_TARGET;
+    warm_pool();
+    while (model.cnt_hit + model.pend_n + queued() < HIT_TARGET) begin
+      if (queued() < QN / 2)
+        send(pool_pick());
+      else
+        @(posedge clk);
+    end
+    drain();
+    cycles(30);
+    rreg(REG_HIT_COUNT, d);
+    if (model.cnt_hit <= 1 << 20)
+      model.fail($sformatf("the hit stream gave %0d hits, not more than 2^20", model.cnt_hit));
+    else if (d != 32'(model.cnt_hit))
+      model.fail($sformatf("HIT_COUNT reads %0h after %0h hits", d, model.cnt_hit));
     read_all();
   endtask
 
@@ -1711,6 +1815,113 @@ module slc_tb;
     end
   endtask
 
+  // every way of every set valid
+  task automatic fill_ways();
+    bit again;
+    do begin
+      again = 0;
+      for (int s = 0; s < 512; s++)
+        if (way_valid[s] != 4'hf) begin
+          send_predicted(fresh(1'(s >> 8), 8'(s)));
+          again = 1;
+        end
+      drain();
+    end while (again);
+    cycles(16);
+  endtask
+
+  // A hit of one member is left in stage C while held fills install into other groups, with the output
+  // held as well. The hit's way lies in the same half of the tree as the next victim of every target set,
+  // so a target that the hit wrongly updates changes its victim, which its next two misses show.
+  task automatic stall_episode(int member, bit half, int hit_group, int targets [8], int count);
+    logic [39:0] evicted [8];
+    int s;
+    int r0;
+    int o0;
+
+    // held fills into another member of each target group
+    hold = 1;
+    release_mask = 0;
+    r0 = fill_requests;
+    for (int k = 0; k < count; k++) begin
+      s = targets[k] * 16 + (member ^ 8);
+      send_predicted(fresh(1'(s >> 8), 8'(s)));
+    end
+    wait_requests(r0 + count);
+
+    s = hit_group * 16 + member;
+    send_predicted(way_id[s][{half, 1'(rnd())}]);
+    cycles(12);
+
+    // installs behind xlt_ready low, with nothing behind the hit
+    xlt_ready_pct = 0;
+    o0 = fill_responses;
+    hold = 0;
+    while (fill_responses < o0 + count)
+      @(posedge clk);
+    cycles(12);
+    xlt_ready_pct = 100;
+    drain();
+    cycles(16);
+
+    // a new identifier takes the predicted victim, which then misses
+    for (int k = 0; k < count; k++) begin
+      s = targets[k] * 16 + member;
+      evicted[k] = way_id[s][shadow_victim(s)];
+      send_predicted(fresh(1'(s >> 8), 8'(s)));
+    end
+    drain();
+    cycles(16);
+    for (int k = 0; k < count; k++)
+      send_predicted(evicted[k]);
+    drain();
+    cycles(16);
+  endtask
+
+  // every set as a target, up to seven groups of one member in each episode
+  task automatic sweep_stalls();
+    int targets [8];
+    int count;
+    int tally [2];
+    bit half;
+    int hit_group;
+    int start_group;
+    logic [31:0] covered;
+    logic [31:0] chosen;
+
+    // every valid way looked up, then the empty ones filled
+    sweep_ways(4, 1);
+    drain();
+    fill_ways();
+
+    for (int member = 0; member < 16; member++) begin
+      covered = 0;
+      while (covered != '1) begin
+        tally[0] = 0;
+        tally[1] = 0;
+        for (int g = 0; g < 32; g++)
+          if (!covered[g])
+            tally[way_plru[g * 16 + member][0]]++;
+        half = tally[1] > tally[0];
+        count = 0;
+        chosen = 0;
+        for (int g = 0; g < 32; g++)
+          if (!covered[g] && way_plru[g * 16 + member][0] == half && count < 7) begin
+            targets[count] = g;
+            count++;
+            chosen[g] = 1;
+          end
+        start_group = urand(0, 31);
+        hit_group = -1;
+        for (int k = 0; k < 32 && hit_group < 0; k++)
+          if (!chosen[(start_group + k) % 32])
+            hit_group = (start_group + k) % 32;
+        stall_episode(member, half, hit_group, targets, count);
+        covered = covered | chosen;
+      end
+    end
+  endtask
+
   // victims, hit updates, invalidate and parity clears over all 512 sets
   task automatic t_replacement();
     start();
@@ -1749,6 +1960,9 @@ module slc_tb;
     sweep_random(1, 0);
     sweep_ways(3, 1);
     drain();
+
+    // a hit held in stage C while other groups install, for every set
+    sweep_stalls();
     cycles(30);
     read_all();
   endtask
