@@ -62,7 +62,7 @@ Runs
      - hit latency with an empty window on both banks, a warmed 4,000-record all-hit stream, then 3,000 records with 12% misses, ``xlt_ready`` at 85%, ``fill_req_ready`` at 80% and descriptor writes
      - B2, power activity
    * - ``+test=misses``
-     - two misses to one empty set answered in reverse order, a same-set hit zero to seven cycles behind a new miss, four misses to one set, merges, two identifiers of one 16-byte group, hits passing held misses, random out-of-order fills, eviction with six identifiers a set
+     - two misses to one empty set answered in reverse order, a same-set hit zero to seven cycles behind a new miss, four misses to one set, merges, two identifiers of one 16-byte group, hits passing held misses, random out-of-order fills, eviction with six identifiers a set, and a new miss of a set while records released by an earlier fill of that set are still leaving, after which the next select cycle must issue a record of another set
      - B5
    * - ``+test=tracker``
      - twelve distinct misses from a cold cache with fills held, ``STALL_COUNT``, a stall with records of a held fill behind it while that fill installs, hit rate with seven fills outstanding
@@ -77,7 +77,7 @@ Runs
      - random ``xlt_ready`` and ``fill_req_ready`` with descriptor writes, ``xlt_ready`` low for 300 cycles, one identifier at full rate while its descriptor is rewritten 16 times
      - O3, O4
    * - ``+test=config``
-     - reset values, byte strobes, read-only and unmapped addresses, read and write in one cycle, descriptor loads with ``axi_bready`` low at random, ``enable`` cleared under traffic, table base written as two words while hits flow, ``BASE_HI`` under a continuous hit stream, ``BASE_HI`` with a fill outstanding, ``DESC_COMMIT`` without strobes
+     - reset values, byte strobes, read-only and unmapped addresses, read and write in one cycle, descriptor loads with ``axi_bready`` low at random, ``enable`` cleared under traffic, table base written as two words while hits flow, ``BASE_HI`` under a continuous hit stream, ``BASE_HI`` with a fill outstanding, ``DESC_COMMIT`` without strobes, and hits streamed until ``HIT_COUNT`` passes 2^20, read back once the block is idle (about 1.05 million cycles)
      -
    * - ``+test=main_reset``
      - ``rst_n`` alone in mid-traffic with fills outstanding, ``STATUS`` during a long reset, and a sweep of the reset over every cycle of ``CTRL``, ``DESC_COMMIT`` and ``BASE_HI`` writes; ``rec_ready`` must return without a register write
@@ -92,10 +92,10 @@ Runs
      - 40 episodes of random traffic and knobs with resets, invalidates, base changes, descriptor writes, errors, unexpected responses and eviction pools
      - all
    * - ``+test=replacement``
-     - every one of the 512 sets, one record per set in each round: a 16-step sequence of six identifiers from the main reset, chosen so that any single stuck or wrongly updated replacement or valid bit of a set changes some outcome, random rounds with the sets ordered by the low four set bits, an invalidate followed by the identifiers held before it, and one install with ``parity_inject`` set in every set followed by its discovery; every record's bit 186 and bit 185 predicted
+     - every one of the 512 sets, one record per set in each round: a 16-step sequence of six identifiers from the main reset, chosen so that any single stuck or wrongly updated replacement or valid bit of a set changes some outcome, random rounds with the sets ordered by the low four set bits, an invalidate followed by the identifiers held before it, one install with ``parity_inject`` set in every set followed by its discovery, and for every set a hit of another group's set of the same member left in stage C by ``xlt_ready`` low while held fills install, with the hit's way chosen so that a wrong update moves the next victim; every record's bit 186 and bit 185 predicted
      - victims, hit updates, invalid ways first
 
-Each run takes well under a second of Verilator time on the full design. The options ``+debug``, ``+gap_log`` and ``+trace_from=N +trace_to=M`` print port events for triage, and ``+watch_set=N`` prints the predicted and observed outcome of every record of set N in the replacement run.
+Each run takes under a second of Verilator time on the full design, except the config run, which takes about 15 s for the hit counter. The options ``+debug``, ``+gap_log`` and ``+trace_from=N +trace_to=M`` print port events for triage, and ``+watch_set=N`` prints the predicted and observed outcome of every record of set N in the replacement run.
 
 Figures
 -------
@@ -133,12 +133,10 @@ Known weaknesses
 
 - The victim among four valid ways is predicted only in the replacement run, where the records of a set are far apart. In the other runs, a set that has received more than four identifiers may miss at any time, and only the word, order and fill rules are checked there.
 - The replacement bits left by a reset or an invalidate cannot be seen at the ports, because the four installs that refill a set overwrite all three.
-- A set whose state is also written by a lookup of another group's set in the cycle of an install is found only when the random rounds happen to line up a hit of that member with the install.
 - Bit 185 is checked only for one bad way at a time in a set, with ``parity_inject`` changed while the block is idle.
 - The lookup time of a record is taken to be at most four cycles after acceptance while the tracker cannot be full. Under a possible stall, hit or miss around an install is not judged.
 - ``STALL_COUNT`` is checked only for being zero when no stall was possible, nonzero after the cold-cache stall, and no larger than the cycles since reset. ``STATUS.invalidate_busy`` is not required to clear within a bound.
 - Reserved register bits are not checked, and unexpected responses carry no error flag, so whether ``FILL_ERROR_COUNT`` counts them is left open.
 - ``axi_rready`` is always high, and ``axi_bready`` is held low at random only while the config run loads its descriptors.
 - Scan is not exercised. ``scan_en``, ``scan_mode`` and ``scan_in`` are tied to 0.
-- No run makes the newest-miss compare of the select loop necessary. With it removed, every run still passes, because a record entering after a miss already finds the miss pending in the tracker. A wrong set in that compare only keeps records of another set out of one select cycle while the window holds a backlog, and the interface page gives no timing there.
 - Icarus compiles the bench and runs the workload, but not every run, because of its string support.

@@ -11,3 +11,4 @@ cts-02b,clock tree with every gate balanced,0.4,0,-30.4 (stalled),not routed,not
 route-01,global route; detailed route stopped (DRT-0255),-86.6 (global route),-53900,5.3,0,not reached,17815,57 after repair,runs/route-01.rst
 route-02,global route; detailed route stopped (DRT-0255),-48.8 (global route),-14396,-67.9 (global route),0,not reached,8312 cells and 8618 macros,54.7 after the tree,runs/route-02.rst
 signoff-01,whole sign-off on the globally routed database,,,,,,,,runs/signoff-01.rst
+bench-02,bench tests for the four surviving mutants,,,,,,,,runs/bench-02.rst
