@@ -1,4 +1,4 @@
-NUM_THREADS ?= 4
+NUM_THREADS ?= 10
 PYTHON ?= python3
 DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
@@ -68,7 +68,8 @@ FLOORPLAN_SETTINGS := $(call settings,synth floorplan)
 PDN_SETTINGS := $(call settings,synth floorplan pdn)
 PLACE_SETTINGS := $(call settings,synth floorplan pdn place)
 CTS_SETTINGS := $(call settings,synth floorplan pdn place cts)
-ROUTE_SETTINGS := $(call settings,synth floorplan pdn place cts route)
+HOLD_SETTINGS := $(call settings,synth floorplan pdn place cts hold)
+ROUTE_SETTINGS := $(call settings,synth floorplan pdn place cts hold route)
 
 $(FLOW_DIR)/synth.inputs: FORCE | $(LIBS)
 	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SETTINGS) flow/scripts/synth.tcl)
@@ -107,18 +108,17 @@ $(FLOW_DIR)/5_2_cts.odb: $(FLOW_DIR)/cts_repair.inputs
 	$(call run_stage,cts_repair,FLOW_INPUT=$(FLOW_DIR)/5_1_cts.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/cts_repair.tcl)
 
 $(FLOW_DIR)/cts_hold.inputs: $(FLOW_DIR)/5_2_cts.odb FORCE
-	$(call stamp,$< $(CTS_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/cts_hold.tcl)
+	$(call stamp,$< $(HOLD_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/cts_hold.tcl)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts_hold.inputs
 	$(call run_stage,cts_hold,FLOW_INPUT=$(FLOW_DIR)/5_2_cts.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/cts_hold.tcl)
 
-# Hold repair after the tree (5_cts.odb, make cts-hold) stalled on the node_in inputs, so global route
-# starts from the setup-repaired tree (runs/route-02).
-$(FLOW_DIR)/grt.inputs: $(FLOW_DIR)/5_2_cts.odb FORCE
+# Global route starts from the hold-repaired tree; hold repair is bounded in iterations (runs/route-03).
+$(FLOW_DIR)/grt.inputs: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call stamp,$< $(ROUTE_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/grt.tcl)
 
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/grt.inputs
-	$(call run_stage,grt,FLOW_INPUT=$(FLOW_DIR)/5_2_cts.odb FLOW_GUIDES=$(FLOW_DIR)/6_grt.guide FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/grt.tcl)
+	$(call run_stage,grt,FLOW_INPUT=$(FLOW_DIR)/5_cts.odb FLOW_GUIDES=$(FLOW_DIR)/6_grt.guide FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/grt.tcl)
 
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/6_grt.odb FORCE
 	$(call stamp,$< $(ROUTE_SETTINGS) flow/scripts/load.tcl flow/scripts/route.tcl)

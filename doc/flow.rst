@@ -39,7 +39,7 @@ Stages
      - ``4_place.odb``
      - ``5_1_cts.odb``
      - 6 min
-   * - ``make cts``
+   * - ``make cts``, ``make cts-hold``
      - ``cts_repair.tcl`` (setup), then ``cts_hold.tcl`` (hold)
      - ``5_1_cts.odb``
      - ``5_2_cts.odb``, ``5_cts.odb``
@@ -54,9 +54,14 @@ Stages
      - ``6_grt.odb``, ``6_grt.guide``
      - ``6_route.odb``
      - see runs/
+   * - ``make route-repair``
+     - ``route_repair.tcl``
+     - ``6_route.odb``
+     - ``6_route_repair.odb``, ``6_route.spef``
+     - see runs/
    * - ``make final``
      - ``final.tcl``
-     - ``6_route.odb``
+     - ``6_route_repair.odb``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
      - see runs/
    * - ``make gds``
@@ -70,7 +75,7 @@ Stages
      - pass or fail by item
      - 10 s
 
-Times are wall-clock figures at ``NUM_THREADS=4``, the default. A stage reruns when the content of one of its inputs changes, not its date. Each stage has a stamp file (``build/flow/NAME.inputs``) that holds the SHA-256 of its scripts, settings, constraints and the previous checkpoint, and the stamp is rewritten only when a hash differs. The Liberty files are decompressed at run time into ``build/flow/lib/``, because ABC reads no compressed Liberty.
+Times are wall-clock figures at ``NUM_THREADS=10``, the default, which is pinned because runs repeat exactly only at a fixed thread count. A stage reruns when the content of one of its inputs changes, not its date. Each stage has a stamp file (``build/flow/NAME.inputs``) that holds the SHA-256 of its scripts, settings, constraints and the previous checkpoint, and the stamp is rewritten only when a hash differs. The Liberty files are decompressed at run time into ``build/flow/lib/``, because ABC reads no compressed Liberty.
 
 Synthesis
 ---------
@@ -92,7 +97,7 @@ where the scan term is the area added by swapping each ``DFFHQNx1`` (0.2916 um2)
 
 Every flop is swapped for the scan flop of the same drive by ``scan_swap.tcl``. Its ``SE`` goes to ``scan_en``, and its ``SI`` is looped to its own ``QN`` until the chains are stitched.
 
-Macros are found by name (``*u_tag_b<bank>_w<way>*``, ``*u_entry_b<bank>_w<way>*``, ``*u_desc_<n>*``) and placed by rule. The pins of every macro lie on one vertical M4 edge, so the macros stand in pairs whose pin edges face a shared channel of 10 um, the left macro of each pair mirrored. Bank 0 runs along the north edge and bank 1 along the south edge, from the west edge, with the tag and entry macros of one way in each pair. The descriptor macros form one pair on each edge, flush with the east edge. In the south row both macros of a pair are also mirrored top to bottom, so that the read data pins lie next to the channel mouth in both rows. Every macro is flush with its core edge, so no row sliver is left beside it. Rows shorter than 14 um are removed, so the channels carry no cells and every remaining row can hold a tap. Rows are also cut over 6 um below (or above) each channel mouth to keep the macro pins reachable.
+Macros are found by name (``*u_tag_b<bank>_w<way>*``, ``*u_entry_b<bank>_w<way>*``, ``*u_desc_<n>*``) and placed by rule. The pins of every macro lie on one vertical M4 edge, so the macros stand in pairs whose pin edges face a shared channel of 10 um, the left macro of each pair mirrored. Bank 0 runs along the north edge and bank 1 along the south edge, from the west edge, with the tag and entry macros of one way in each pair. The descriptor macros form one pair on each edge, flush with the east edge. In the south row both macros of a pair are also mirrored top to bottom, so that the read data pins lie next to the channel mouth in both rows. Every macro is flush with its core edge, so no row sliver is left beside it. Each macro is then moved inwards by less than one track pitch, so that the centre of every signal pin lies on an M4 track and on an M5 track. The pins are 24 nm squares, and the detailed router reaches them only along a track through their centre. With the pins off the tracks, pin access found no planar access point on any macro and routing stopped with DRT-0255 (runs/route-03). Rows shorter than 14 um are removed, so the channels carry no cells and every remaining row can hold a tap. Rows are also cut over 6 um below (or above) each channel mouth to keep the macro pins reachable.
 
 .. list-table::
    :header-rows: 1
@@ -170,12 +175,12 @@ Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), since the pl
      - ``clock_match.tcl``
      - ``BUFx4`` delay buffers are added at the ``cfg_clk`` port, one at a time, until its mean register arrival at SS is within 10 ps of that of ``clk``. The target is 20 ps.
 
-Setup is then repaired with the slow corner alone, and hold in a session of its own with both corners and a margin of 10 ps. With both corners loaded, setup repair made no progress on the clock-gate enables of the first tree (runs/cts-01).
+Setup is then repaired with the slow corner alone, and hold in a session of its own with both corners and a margin of 10 ps. Hold repair may use the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the platform bars together with the other xp67 cells. It repairs about one endpoint an iteration and is bounded by its share of added buffers (6% of the cells), because ``-max_iterations`` does not stop it. With both corners loaded, setup repair made no progress on the clock-gate enables of the first tree (runs/cts-01).
 
 Routing
 -------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity adjustments of 0.5 on M2, 0.3 on M3 and M4 and 0.2 above. Hold is repaired again at both corners on the global-route parasitics inside an incremental route, and the guides are written for the detailed router, which runs on the same layers. Setup is not repaired at this stage, because the repair made no progress with every move routed again (runs/route-01). ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find and no diodes are inserted. Decap and filler cells fill the rows after detailed routing. The final stage writes the database, the DEF and the netlist before any parasitics are read, then extracts parasitics with the platform's rules and reports timing at both corners. The GDS is streamed by KLayout from the DEF with the cell layouts of the three Vt libraries. The SRAMs have only abstracts in the kit, so their cells stay empty in the GDS.
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity adjustments of 0.5 on M2, 0.3 on M3 and M4 and 0.2 above. Timing is not repaired at this stage, because setup repair made no progress with every move routed again (runs/route-01), and the guides are written for the detailed router, which runs on the same layers. The post-route stage (``route_repair.tcl``) extracts the routed wires and reads them for both corners, repairs slew and capacitance without long-wire buffers, setup at SS and hold with the hold buffers, each only where it misses, removes the wires of every net on a new, resized or moved cell, and routes those nets again. With nothing missed, it only places the fillers. ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find and no diodes are inserted. Decap and filler cells fill the rows after detailed routing. The final stage writes the database, the DEF and the netlist before any parasitics are read, then extracts parasitics with the platform's rules and reports timing at both corners. The GDS is streamed by KLayout from the DEF with the cell layouts of the three Vt libraries. The SRAMs have only abstracts in the kit, so their cells stay empty in the GDS.
 
 Settings by stage
 -----------------

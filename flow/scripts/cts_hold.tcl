@@ -1,5 +1,6 @@
 set corners {ss ff}
 source flow/scripts/load.tcl
+source flow/settings/hold.tcl
 read_db $::env(FLOW_INPUT)
 set ::flow_scan_free 1
 source $platform_dir/setRC.tcl
@@ -14,7 +15,9 @@ report_worst_slack -min > $reports/cts_pre_hold.txt
 report_tns -min >> $reports/cts_pre_hold.txt
 
 # hold at both corners, keeping the setup slack
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent -verbose
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,7 +1,8 @@
-# Setup repair on the routed database with extracted parasitics, at the slow corner alone. Only the nets
-# whose cells the repair changed are routed again.
-set corners {ss}
+# Repairs on the routed database with extracted parasitics: slew and capacitance, setup at the slow
+# corner, then hold at both corners. Only the nets whose cells a repair changed are routed again.
+set corners {ss ff}
 source flow/scripts/load.tcl
+source flow/settings/hold.tcl
 read_db $::env(FLOW_INPUT)
 set ::flow_scan_free 1
 set ::clock_tree_built 1
@@ -11,13 +12,32 @@ set_dont_use $place_dont_use
 set_dont_use [get_lib_cells -filter "name !~ ICG*" */*_ASAP7_75t_R]
 set block [ord::get_db_block]
 
+# extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(FLOW_SPEF)
-read_spef $::env(FLOW_SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $::env(FLOW_SPEF)
+}
 report_worst_slack -max > $reports/route_repair_before.txt
 report_tns >> $reports/route_repair_before.txt
 report_worst_slack -min >> $reports/route_repair_before.txt
+report_tns -min >> $reports/route_repair_before.txt
+set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
+set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+
+# nothing to repair: the routed database passes on
+if {!$setup_miss && !$hold_miss && !$electrical_miss} {
+  filler_placement $filler_cells
+  check_placement -verbose
+  set report [open $reports/route_repair.txt w]
+  puts $report "no setup, hold, slew or capacitance miss on extracted parasitics: no repair, nothing rerouted"
+  close $report
+  global_connect
+  write_db $::env(FLOW_OUTPUT)
+  exit
+}
 
 # cells before the repair, without the fillers
 remove_fillers
@@ -28,7 +48,20 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+
+# Long-wire buffering is left out, since such a buffer in a macro channel could not be legalised at global
+# route (runs/route-01).
+if {$electrical_miss} {
+  repair_design -max_wire_length 1000
+}
+if {$setup_miss} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+}
+if {$hold_miss} {
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin 0 -setup_margin 0 -max_buffer_percent $route_hold_buffer_percent
+  set_dont_use $hold_delay_cells
+}
 detailed_placement
 
 # wires of every net on a new, resized or moved cell
@@ -58,7 +91,6 @@ detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter $drt_e
 
 filler_placement $filler_cells
 check_placement -verbose
-report_worst_slack -max > $reports/route_repair_after.txt
 
 set report [open $reports/route_repair.txt w]
 puts $report "cells new or changed: $changed, nets rerouted: [dict size $nets]"

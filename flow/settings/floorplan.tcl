@@ -5,8 +5,9 @@ set aspect_ratio 2.0
 set outline_from_utilisation 0
 set core_width 249.48
 set core_height 124.74
-# The west ring is wider than the east one so that no macro pin edge lies within 2 um of the detailed
-# router's box edges, which fall every 3.99 um from the die corner (runs/route-01).
+# The west ring is wider than the east one: it was set so that no macro pin edge lies within 2 um of the
+# detailed router's box edges (runs/route-01). That was not the cause of DRT-0255 (runs/route-02, route-03:
+# the pins were off the M4 tracks); the outline stays as frozen.
 set ring_west 4.94
 set ring_east 3.06
 set ring_y 2.0
