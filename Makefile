@@ -182,8 +182,9 @@ clock-check: $(FLOW_DIR)/6_final.odb
 
 IMAGE_INPUT ?= $(FLOW_DIR)/4_place.odb
 IMAGE_OUTPUT ?= doc/images/placed.png
+IMAGE_WIRES ?= 0
 image: $(IMAGE_INPUT)
-	FLOW_INPUT=$< IMAGE_OUTPUT=$(IMAGE_OUTPUT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl
+	FLOW_INPUT=$< IMAGE_OUTPUT=$(IMAGE_OUTPUT) IMAGE_WIRES=$(IMAGE_WIRES) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl
 
 early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/mrigal_slc.toml --early $<

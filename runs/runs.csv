@@ -12,3 +12,5 @@ route-01,global route; detailed route stopped (DRT-0255),-86.6 (global route),-5
 route-02,global route; detailed route stopped (DRT-0255),-48.8 (global route),-14396,-67.9 (global route),0,not reached,8312 cells and 8618 macros,54.7 after the tree,runs/route-02.rst
 signoff-01,whole sign-off on the globally routed database,,,,,,,,runs/signoff-01.rst
 bench-02,bench tests for the four surviving mutants,,,,,,,,runs/bench-02.rst
+route-03,detailed route with 0 violations; post-route repair stopped (RSZ-0089),-70.8 (extracted),-6184,-0.1 (extracted),0,0,25712 with fillers,56.4 after routing,runs/route-03.rst
+signoff-02,whole sign-off on the routed layout (no post-route repair),-70.8,-6184,-0.1 (func FF),0,0,25712 with fillers,56.4,runs/signoff-02.rst

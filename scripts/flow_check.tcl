@@ -300,7 +300,8 @@ foreach row [$block getRows] {
 }
 set used 0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match DECAP* [$master getName]]} {
     continue
   }
   set box [box_microns [$inst getBBox]]

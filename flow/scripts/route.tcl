@@ -7,8 +7,5 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
 check_antennas -report_file $reports/route_antenna.txt
 
-# filler cells, then supplies
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+# fillers follow the post-route repair
 write_db $::env(FLOW_OUTPUT)

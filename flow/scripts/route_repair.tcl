@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -start_incremental
+source $platform_dir/setRC.tcl
 
 # Long-wire buffering is left out, since such a buffer in a macro channel could not be legalised at global
 # route (runs/route-01).
