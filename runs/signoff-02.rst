@@ -29,3 +29,5 @@ The open items, from the report::
 Setup and slew are what the post-route repair stage is for, and it did not run (runs/route-03). The drop is worst under the node band at the north edge, where the grid keeps M7 free of straps for the node-return bus. The shift-mode hold miss is on the reset inputs, whose minimum input delay counts from the mean clock arrival.
 
 The project's own checks on the same layout, run by hand beside the sign-off: ``scripts/flow_check.tcl`` and ``scripts/vt_mix.tcl`` passed every item (SLVT 0.7%, utilisation 51.9% before repair and 56.4% after routing), after the window-density item was changed to leave out filler and decap cells, which had given 100.3%. ``scripts/clock_check.tcl`` passed on the extracted wires (``cfg_clk`` +2.8 ps from ``clk`` at SS, -4.7 ps at FF; ``clk`` register spread 65.4 and 44.9 ps). ``make scan-check`` on the final netlist shifted all 16 chains (10,384 flops, 1,480 cycles). ``make xcheck`` passed. ``make proof`` passed by induction in 19 minutes. ``make signoff`` itself was not run as one command.
+
+With the new pending list, ``signoff run signoff/mrigal_slc.toml -j 6 --only lvs,parasitics,corners,clocks,sdc,constrained,exceptions,power,slack,electrical,ir,record`` on the same layout (17 minutes) passed lvs, parasitics, corners, power, exceptions, clocks, constrained, sdc and record, and left ir, slack and electrical open. routing was not in that run.
