@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 YOSYS := yosys
 
 .DELETE_ON_ERROR:
-.PHONY: ir-estimate synth floorplan pdn place cts-tree cts cts-hold grt route route-repair route-eco final gds flow-check vt-check clock-check scan-check xcheck early image proof signoff ci clean-flow FORCE
+.PHONY: ir-estimate synth floorplan pdn place cts-tree cts cts-hold grt route route-repair route-eco final gds flow-check vt-check clock-check scan-check xcheck early image proof signoff release ci clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -134,7 +134,7 @@ $(FLOW_DIR)/6_route_repair.odb: $(FLOW_DIR)/route_repair.inputs
 	$(call run_stage,route_repair,FLOW_INPUT=$(FLOW_DIR)/6_route.odb FLOW_SPEF=$(FLOW_DIR)/6_route.spef FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/route_repair.tcl)
 
 $(FLOW_DIR)/route_eco.inputs: $(FLOW_DIR)/6_route_repair.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/6_route.spef $(ROUTE_SETTINGS) flow/settings/route_eco.tcl flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/route_eco.tcl)
+	$(call stamp,$< $(FLOW_DIR)/6_route.spef $(ROUTE_SETTINGS) flow/settings/route_eco.tcl flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/route_eco.tcl flow/scripts/clock_rematch.tcl)
 
 $(FLOW_DIR)/6_route_eco.odb: $(FLOW_DIR)/route_eco.inputs
 	$(call run_stage,route_eco,FLOW_INPUT=$(FLOW_DIR)/6_route_repair.odb FLOW_SPEF=$(FLOW_DIR)/6_route.spef FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/route_eco.tcl)
@@ -204,8 +204,14 @@ early: $(FLOW_DIR)/4_place.odb
 proof:
 	scripts/restructure_proof.sh bff53e8053ad80608e3df2877f410987ed657724 rtl
 
-# the whole build to GDS, the sign-off command and the project's own checks
+# Both revisions to GDS, the sign-off command and the project's own checks. The reordering revision is laid
+# out from the base's routed database in the background while the base is judged (-o keeps that sub-make off
+# the base's stages, which the checks below bring up to date one at a time); its sign-off follows the base's,
+# so that the two records are written one after the other.
+ECO_LAYOUT_LOG := build/eco/layout.log
 signoff: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(dir $(ECO_LAYOUT_LOG))
+	$(MAKE) -o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/6_final.gds eco-synth eco-gds > $(ECO_LAYOUT_LOG) 2>&1 & eco=$$!; \
 	signoff run signoff/mrigal_slc.toml --record; status=$$?; \
 	$(MAKE) flow-check vt-check CHECK_INPUT=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) clock-check || status=1; \
@@ -213,6 +219,14 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) proof || status=1; \
 	$(MAKE) views views-check || status=1; \
+	wait $$eco || { tail -30 $(ECO_LAYOUT_LOG); status=1; }; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+# the release bars of both revisions, after make signoff
+release:
+	signoff run signoff/mrigal_slc.toml --release; status=$$?; \
+	signoff run signoff/mrigal_slc_eco.toml --release || status=1; \
 	exit $$status
 
 ci:

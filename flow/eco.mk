@@ -2,7 +2,7 @@
 ECO_DIR ?= build/eco/flow
 ECO_START ?= $(FLOW_DIR)/6_final.odb
 ECO_START_SPEF ?= $(FLOW_DIR)/6_final.spef
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO_LOG_DIR := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_OPENROAD := openroad -no_init -threads $(ECO_THREADS) -exit

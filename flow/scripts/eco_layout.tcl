@@ -595,18 +595,26 @@ if {!$detailed} {
   set route_log $reports/eco_layout_incremental.log
   set ::env(ECO_STEP) incremental
   set ::env(ECO_DRC_REPORT) $drc_report
-  set failed [catch {exec env FLOW_INPUT=$placed openroad -no_init -threads [ord::thread_count] -exit \
-    [info script] > $route_log 2>@1} message]
+  if {$eco_incremental_iterations > 0} {
+    set failed [catch {exec env FLOW_INPUT=$placed openroad -no_init -threads [ord::thread_count] -exit \
+      [info script] > $route_log 2>@1} message]
+    set file [open $route_log]
+    set access [regexp {DRT-1231} [read $file]]
+    close $file
+  } else {
+    set failed 1
+    set access 0
+    set message "not tried (eco_incremental_iterations 0)"
+  }
   unset ::env(ECO_STEP)
   set markers [drc_markers $drc_report]
-  set file [open $route_log]
-  set access [regexp {DRT-1231} [read $file]]
-  close $file
   if {!$failed && [file exists $::env(FLOW_OUTPUT)]} {
     set route_path "incremental, $eco_incremental_iterations iterations"
     set antenna_violations 0
   } else {
-    if {$markers} {
+    if {$eco_incremental_iterations == 0} {
+      set cause "was not tried"
+    } elseif {$markers} {
       set cause "left $markers markers"
     } elseif {$access} {
       set cause "stopped on DRT-1231"

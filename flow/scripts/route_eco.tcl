@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $::env(FLOW_SPEF)
 }
+source flow/scripts/clock_rematch.tcl
 
 report_worst_slack -max > $reports/route_eco_before.txt
 report_tns >> $reports/route_eco_before.txt

@@ -9,3 +9,5 @@ set reset_hold_pins {u_main_reset_sync.stage1_reg/D u_cfg_reset_sync.stage1_reg/
 set reset_hold_margin 10
 set reset_delay_cell HB4xp67_ASAP7_75t_L
 set reset_delay_max 8
+# the SLVT twin of the cfg_clk delay buffer, for the match on extracted wires (flow/scripts/clock_rematch.tcl)
+set match_fast_buffer BUFx4_ASAP7_75t_SL
