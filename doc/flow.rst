@@ -188,12 +188,14 @@ Setup is then repaired with the slow corner alone, and hold in a session of its 
 Routing
 -------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity adjustments of 0.5 on M2, 0.3 on M3 and M4 and 0.2 above. Timing is not repaired at this stage, because setup repair made no progress with every move routed again (runs/route-01), and the guides are written for the detailed router, which runs on the same layers. The post-route stage (``route_repair.tcl``) places the fillers, writes the database, then extracts the routed wires and reports timing for both corners. The database is written first because extraction drops the router's patch metal from the database in memory, which left thousands of opens and shorts in runs/signoff-03. The hold ECO (``route_eco.tcl``) starts from that database in a new session and reads the extracted parasitics for both corners. It puts HB4 delay cells in front of the first synchroniser stage of each reset until its shift-mode hold has 10 ps of margin, because hold repair does not buffer those port paths, and then repairs the remaining hold misses with a 10 ps margin. A delay cell is taken only where setup keeps 100 ps, about an HB4's delay at SS, because with no setup margin hold repair put one on the ``xlt_ready`` load tree where setup had less than the cell's delay (runs/route-05). Only the new cells are legalised, the others being locked. Global routing is then finished incrementally, every signal wire is removed and the whole block is detailed-routed again from the guides. An incremental detailed route of only the changed nets left about 700 spacing markers on M1 and M2 around the first route's patch metal and then stopped on DRT-1231 at a scan pin that the repair had not touched (runs/route-05). ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find and no diodes are inserted. Decap and filler cells fill the rows after detailed routing. The final stage writes the database, the DEF and the netlist before any parasitics are read, then extracts parasitics with the platform's rules and reports timing at both corners. The GDS is streamed by KLayout from the DEF with the cell layouts of the three Vt libraries. The SRAMs have only abstracts in the kit, so their cells stay empty in the GDS.
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity adjustments of 0.5 on M2, 0.3 on M3 and M4 and 0.2 above. Timing is not repaired at this stage, because setup repair made no progress with every move routed again (runs/route-01), and the guides are written for the detailed router, which runs on the same layers. The post-route stage (``route_repair.tcl``) places the fillers, writes the database, then extracts the routed wires and reports timing for both corners. The database is written first because extraction drops the router's patch metal from the database in memory, which left thousands of opens and shorts in runs/signoff-03. The hold ECO (``route_eco.tcl``) starts from that database in a new session and reads the extracted parasitics for both corners. Before any repair it matches ``cfg_clk`` to ``clk`` again on the extracted wires (``clock_rematch.tcl``): the tree stage matches the two on the placement estimate, and once extracted ``cfg_clk`` reached its registers 22.3 ps after ``clk`` at SS against the specification's 20 ps (runs/route-05). The ``BUFx4`` delay buffers at the ``cfg_clk`` port are swapped to their SLVT twins one at a time, from the port inwards, until the mean arrivals at SS lie within 10 ps, half the tolerance; a swap keeps footprint and pins, so the wires and their parasitics stay valid, and the hold repair that follows sees the new arrival. Then it puts HB4 delay cells in front of the first synchroniser stage of each reset until its shift-mode hold has 10 ps of margin, because hold repair does not buffer those port paths, and then repairs the remaining hold misses with a 10 ps margin. A delay cell is taken only where setup keeps 100 ps, about an HB4's delay at SS, because with no setup margin hold repair put one on the ``xlt_ready`` load tree where setup had less than the cell's delay (runs/route-05). Only the new cells are legalised, the others being locked. Global routing is then finished incrementally, every signal wire is removed and the whole block is detailed-routed again from the guides. An incremental detailed route of only the changed nets left about 700 spacing markers on M1 and M2 around the first route's patch metal and then stopped on DRT-1231 at a scan pin that the repair had not touched (runs/route-05). ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find and no diodes are inserted. Decap and filler cells fill the rows after detailed routing. The final stage writes the database, the DEF and the netlist before any parasitics are read, then extracts parasitics with the platform's rules and reports timing at both corners. The GDS is streamed by KLayout from the DEF with the cell layouts of the three Vt libraries. The SRAMs have only abstracts in the kit, so their cells stay empty in the GDS.
 
 Reordering ECO
 --------------
 
-The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. The detailed route is tried for one iteration on the kept wires in a session of its own, and if markers remain, every signal wire is removed and the block is routed again from the guides, as in the hold ECO. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01).
+The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. Every signal wire is then removed and the block is routed again from the guides, as in the hold ECO. An incremental detailed route on the kept wires can be tried first (``eco_incremental_iterations``), but on the signed-off base it left 1,478 markers at 60% of its first iteration after 7.5 minutes of pin access (runs/eco-01), so it is set to 0. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01).
+
+``make signoff`` builds the base to GDS, then starts the reordering revision's layout (``make eco-synth eco-gds``, at ``ECO_THREADS``, 8 by default) in the background while the base goes through the sign-off command and the project's checks, and signs off the revision (``make eco-signoff``) once both are done, so that the two levels' records in ``runs/signoff.csv`` are written one after the other. The background layout runs with ``make -o`` on the base's final database and GDS, so that it does not check the base's stages while the foreground brings them up to date; its log is ``build/eco/layout.log``. ``make release`` then runs the sign-off command with ``--release`` on both levels.
 
 Settings by stage
 -----------------
