@@ -25,3 +25,5 @@ route-05,hold ECO on the routed database with a full reroute from guides; first 
 signoff-05,SIGNOFF PASS on route-05 (ca91d09) after the stale pending row was removed,+8.2,0,+8.7,0,0 (deck pass),17706 before fillers,57,runs/signoff-05.rst
 views-01,hand-off views of route-05 and their port check (pass at SS and FF; fails on a late reference arrival),,,,,,,,runs/views-01.rst
 eco-01,reordering ECO on the base up to global route (150 cells added; equiv and frozen pass unrouted); routed attempt unfinished,+14.8 (placement estimate; +40.2 after resizing),0,,not routed,not routed,,,runs/eco-01.rst
+route-06,hold ECO with cfg_clk matched on extracted wires (3 SLVT swaps) and full reroute from guides,+15.8 (sign-off),0,+9.3 (sign-off FF; both modes),0,0,17706 before fillers,57,runs/route-06.rst
+signoff-06,SIGNOFF PASS on route-06 (6ca9cc0); every project check passes (cfg_clk 9.7 ps from clk at SS),+15.8,0,+9.3,0,0 (deck pass),17706 before fillers,57,runs/signoff-06.rst

@@ -7,16 +7,16 @@ mrigal_slc,bench_hit_phase_start_ns,4206
 mrigal_slc,bench_hit_throughput_pct,100
 mrigal_slc,bench_install_hit_rate_pct,100
 mrigal_slc,bench_tracker_busy_hit_rate_pct,100
-mrigal_slc,cell_area_um2,9022.13
+mrigal_slc,cell_area_um2,9022.34
 mrigal_slc,core_area_um2,31046.1
 mrigal_slc,die_area_um2,33148
 mrigal_slc,excepted_endpoints,4
 mrigal_slc,exceptions,8
-mrigal_slc,hold_slack_ns,0.008728
+mrigal_slc,hold_slack_ns,0.009272
 mrigal_slc,max_delays_ns,0.555
 mrigal_slc,period_ns,1.111
-mrigal_slc,power_mw,97.3438
-mrigal_slc,setup_slack_ns,0.008229
+mrigal_slc,power_mw,97.3472
+mrigal_slc,setup_slack_ns,0.015789
 mrigal_slc,synth_cells,47840
 mrigal_slc,timed_endpoints,45308
-mrigal_slc,wire_length_um,566384
+mrigal_slc,wire_length_um,566494

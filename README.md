@@ -8,42 +8,41 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The base revision (`mrigal_slc`) is signed off: `make signoff` from an empty build folder on a clean checkout, with the sign-off command's verdict SIGNOFF PASS (runs/route-05, runs/signoff-05). The build ran in two invocations in one folder, because the first hold ECO lost setup and was corrected (commit ca91d09), and the sign-off command was run once more, with `--record`, after its stale pending row was removed (commit 5e49b41, which changed only the pending list). RTL is frozen, with the outline that the specification's floorplan section derives, and the replacement state's restructuring is proved equal to the reference.
+The base revision (`mrigal_slc`) is signed off, and every project check passes on it: `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder gave SIGNOFF PASS, and the flow, Vt, clock, scan shift, four-state and proof checks and the views' port check pass on the same layout (runs/route-06, runs/signoff-06). The build was not one uninterrupted invocation: the first, at `NUM_THREADS=10`, was stopped once the hold ECO had started and the same command was run again at 14 threads in the same folder, whose stamps kept every earlier stage; the project's checks were started by hand beside the sign-off; and `make signoff` was stopped before its own proof run and before the reordering revision. RTL is frozen, with the outline that the specification's floorplan section derives, and the replacement state's restructuring is proved equal to the reference.
 
-Closed: every check of the sign-off command on the base, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the bench on RTL and on both netlists, mutants and coverage; the project's flow, Vt, scan shift, four-state and proof checks; the base's hand-off views, whose port check passes at SS and FF (runs/views-01).
+Closed: every check of the sign-off command on the base, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the bench on RTL and on both netlists, mutants and coverage; the project's flow, Vt, clock (`cfg_clk` 9.7 ps from `clk` at SS, against 20), scan shift, four-state and proof checks; the base's hand-off views and their port check at SS and FF.
 
 Open:
-- `cfg_clk` reaches its registers 22.3 ps after `clk` at SS against the specification's 20 ps (`make clock-check` fails). The tree stage matches the two on the wire estimate; the fix is to match them on the extracted wires in the hold ECO (runs/route-05).
-- The reordering revision (`mrigal_slc_eco`): its specification, review, RTL, model and bench patches are done, and its bench passes with mutants and coverage on the revision RTL. Its layout ECO stage is written and was tried up to global routing (150 cells added, equivalence and the frozen check pass there); it has not yet been routed and signed off, so the revision is not signed off and has no views.
-- Release 1.0 is not made.
+- The reordering revision (`mrigal_slc_eco`): its specification, review, RTL, model and bench patches are done, and its bench passes with mutants and coverage on the revision RTL. Its layout ECO stage is written and was tried up to global routing on the earlier base (150 cells added, equivalence and the frozen check pass there); it has not been routed and signed off on the base of route-06, so the revision is not signed off, has no views, and its bench has not run on a revision netlist.
+- `make signoff` of both levels in one invocation, and release 1.0, are not done.
 
 ## Targets and results
 
-Figures of the base are from `make signoff` on a clean checkout of commit a35b54f, continued at commit ca91d09, which changed only the hold ECO (runs/route-05, runs/signoff-05), unless a run is named. The reordering revision's figures are from the sign-off command's function checks on its RTL.
+Figures of the base are from `make signoff` on a clean checkout of commit 6ca9cc0 (runs/route-06, runs/signoff-06) unless a run is named. The reordering revision's figures are from the sign-off command's function checks on its RTL.
 
 | Target | Specification | Base | Run |
 |---|---|---|---|
-| Hit throughput | 100% | 100% (revision: 100%) | signoff-05, bench (workload run) |
+| Hit throughput | 100% | 100% (revision: 100%) | signoff-06, bench (workload run) |
 | Hit latency | at most 7 cycles | 6 cycles (revision: 6) | same |
-| Bench | every run passes | 12 of 12 on RTL, synthesised and final netlists (revision: 12 of 12 on RTL) | signoff-05 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (revision: 30 of 30, 20 of 20) | signoff-05 |
-| Coverage | 90% lines and branches | 100% lines, 98.2% branches | signoff-05 |
-| Planned size | about 48,000 cells | 47,839 logic cells, 61,558 placed (`cells` in the limits is a ceiling of 96,000) | signoff-05 |
+| Bench | every run passes | 12 of 12 on RTL, synthesised and final netlists (revision: 12 of 12 on RTL) | signoff-06 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (revision: 30 of 30, 20 of 20) | signoff-06 (revision: its function checks) |
+| Coverage | 90% lines and branches | 100% lines, 98.2% branches | signoff-06 |
+| Planned size | about 48,000 cells | 47,840 logic cells, 61,560 placed (`cells` in the limits is a ceiling of 96,000) | signoff-06; flow check |
 | Outline | die at most 33,148 um2, 2:1 | die 257.48 x 128.74 um (33,148 um2), core 249.43 x 124.47 um | flow check |
 | Utilisation | 52% at RTL freeze | 52.0% before repair, 57.0% after | flow check |
-| Setup at SS, 5% OCV, 35 ps | met | +8.2 ps (TT +150.3 ps, FF +204.3 ps); shift +3.64 ns | signoff-05 |
-| Hold, 8 ps | met in both modes | +8.7 ps at FF, +11.5 ps at SS, in `func` and `shift`; 152 hold buffers and 3 reset delay cells in the hold ECO | signoff-05; route-05 |
-| Slew, capacitance | 320 ps | met (clock slew 40.7 ps) | signoff-05 |
-| Static IR drop | 2% per rail | VDD 1.13%, VSS 1.16% | signoff-05 |
-| Power | estimated at 31.2 mW in the macros and about 25 mW of logic | 97.3 mW at TT on the workload, 82.4 mW of it in the macros: the sign-off adds the specification's 1.4 and 2.2 mW a macro to the SRAM model's own power (about 2.6 mW each), so macro power is counted about twice and the IR figures are pessimistic | signoff-05 |
-| Signal routing | M1 to M7 | 0 violations, routing check, deck and LVS pass | route-05; signoff-05 |
-| Clock skew and insertion | `cfg_clk` within 20 ps of `clk` | `clk` 384.7 ps mean at SS (spread 50.1 ps), `cfg_clk` 406.9 ps: 22.3 ps apart, missed | route-05, clock check |
+| Setup at SS, 5% OCV, 35 ps | met | +15.8 ps (TT +150.3 ps, FF +206.1 ps); shift +5.98 ns | signoff-06 |
+| Hold, 8 ps | met in both modes | +9.3 ps at FF, +14.4 ps at SS, in `func` and `shift`; 154 hold buffers and 3 reset delay cells in the hold ECO | signoff-06; route-06 |
+| Slew, capacitance | 320 ps | met (clock slew 40.9 ps) | signoff-06 |
+| Static IR drop | 2% per rail | VDD 1.13%, VSS 1.16% | signoff-06 |
+| Power | estimated at 31.2 mW in the macros and about 25 mW of logic | 97.3 mW at TT on the workload, 82.4 mW of it in the macros: the sign-off adds the specification's 1.4 and 2.2 mW a macro to the SRAM model's own power (about 2.6 mW each), so macro power is counted about twice and the IR figures are pessimistic | signoff-06 |
+| Signal routing | M1 to M7 | 0 violations, routing check, deck and LVS pass | route-06; signoff-06 |
+| Clock skew and insertion | `cfg_clk` within 20 ps of `clk` | `clk` 386.3 ps mean at SS (spread 50.5 ps), `cfg_clk` 395.9 ps: 9.7 ps apart (0.6 ps at FF) | route-06, clock check |
 | Vt mix | SLVT at most 25% | 0.6% SLVT, 99.2% LVT | flow check |
 | Scan | 16 chains, no chain across clocks | 16 chains of 245 to 676 flops, shift simulation through every chain | scan check |
 | Four-state | no X after reset | pass | `make xcheck` |
 | Restructuring proof | equal to the reference | equal | `make proof` |
-| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built; every port within its budget, least margin 43.1 ps on `xlt_ready` at SS | views-01 |
-| ECO size | at most 400 cells added or moved | 150 added on the unrouted trial | not routed |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built; every port within its budget, least margin 40.9 ps on `xlt_ready` at SS (setup) and 9.8 ps on `axi_wdata[1]` at FF (hold) | signoff-06 |
+| ECO size | at most 400 cells added or moved | 150 added on the unrouted trial of the earlier base | eco-01, not routed |
 
 ## Tools
 
@@ -53,7 +52,7 @@ The project needs the installed `signoff` command, which is its sign-off, with Y
 
     make ci
 
-This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It took 13 minutes on 15 cores at `NUM_THREADS=6` on a clean clone of commit 8035541, with a detailed route beside it. `make signoff` builds the base to GDS and runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state, proof) and the hand-off views with their port check (`make views views-check`); on 15 cores at 10 threads the flow took about two and a half hours, two of them in the two detailed routes (64 and 60 minutes), and the checks a little over an hour. The reordering revision is built on top of it with `make eco` (synthesis of the patched RTL, the layout ECO on the base's routed database, GDS, cell count and scan shift) and signed off with `make eco-signoff`, which also builds its views; `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make eco` has not yet run to its end. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
+This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It took 13 minutes on 15 cores at `NUM_THREADS=6` on a clean clone of commit 8035541, with a detailed route beside it. `make signoff` builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state, proof) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision in the background from the base's routed database (`make eco-synth eco-gds`), which it then signs off with `make eco-signoff` (sign-off, cell count, scan shift, flow and Vt checks, views). `make release` runs the sign-off command with `--release` on both levels. On this 15-core machine the base flow took about four hours (detailed route 128 minutes at 10 threads, the hold ECO's reroute 88 minutes at 14), the sign-off 35 minutes and the proof an hour; the revision's layout has not yet run to its end. `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
 
 ## Layout of the repository
 
