@@ -49,4 +49,4 @@ On the same final database, started by hand beside the sign-off so that they wer
 - proof: ``PROOF PASS: equal to bff53e8053ad80608e3df2877f410987ed657724 at WINDOW_DEPTH 15 in every cycle from the zero state (induction, so beyond 90 global-clock steps)``, 61 minutes (RTL only, run on the same checkout while the layout was built);
 - views and their port check: ``PASS views check of build/flow/views/mrigal_slc``; least setup margin 40.9 ps on ``xlt_ready`` at SS, least hold margin 9.8 ps on ``axi_wdata[1]`` at FF.
 
-``make signoff`` itself then ran the flow, Vt and clock checks again after the sign-off, with the same results. It was stopped before its own proof run (an hour, already run above) and before the reordering revision, whose layout it had started in the background and which was stopped at once to leave the cores to the base's sign-off: that route takes about an hour and a half on this machine, more than the session had left. So ``make signoff`` has not run to its end in one invocation, and the revision is not laid out.
+``make signoff`` itself then ran the flow, Vt, clock, scan shift and four-state checks after the sign-off, with the same results (``CLOCK CHECK PASS`` at 9.7 ps, ``scan-check PASS: 16 chains, 10384 flops, 1480 cycles``, ``xcheck PASS``). It was stopped at the start of its own proof run (an hour, already run above on the same checkout). The reordering revision's layout, which it had started in the background, had been stopped at once to leave the cores to the base's sign-off: that route takes about an hour and a half on this machine, more than the session had left. So ``make signoff`` has not run to its end in one invocation, and the revision is not laid out.

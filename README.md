@@ -8,7 +8,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The base revision (`mrigal_slc`) is signed off, and every project check passes on it: `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder gave SIGNOFF PASS, and the flow, Vt, clock, scan shift, four-state and proof checks and the views' port check pass on the same layout (runs/route-06, runs/signoff-06). The build was not one uninterrupted invocation: the first, at `NUM_THREADS=10`, was stopped once the hold ECO had started and the same command was run again at 14 threads in the same folder, whose stamps kept every earlier stage; the project's checks were started by hand beside the sign-off; and `make signoff` was stopped before its own proof run and before the reordering revision. RTL is frozen, with the outline that the specification's floorplan section derives, and the replacement state's restructuring is proved equal to the reference.
+The base revision (`mrigal_slc`) is signed off, and every project check passes on it: `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder gave SIGNOFF PASS, and the flow, Vt, clock, scan shift, four-state and proof checks and the views' port check pass on the same layout (runs/route-06, runs/signoff-06). The build was not one uninterrupted invocation: the first, at `NUM_THREADS=10`, was stopped once the hold ECO had started and the same command was run again at 14 threads in the same folder, whose stamps kept every earlier stage; the project's checks were started by hand beside the sign-off; and `make signoff`, after running the flow, Vt, clock, scan shift and four-state checks itself, was stopped at the start of its own proof run, and before the reordering revision. RTL is frozen, with the outline that the specification's floorplan section derives, and the replacement state's restructuring is proved equal to the reference.
 
 Closed: every check of the sign-off command on the base, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the bench on RTL and on both netlists, mutants and coverage; the project's flow, Vt, clock (`cfg_clk` 9.7 ps from `clk` at SS, against 20), scan shift, four-state and proof checks; the base's hand-off views and their port check at SS and FF.
 
