@@ -52,7 +52,7 @@ The project needs the installed `signoff` command, which is its sign-off, with Y
 
     make ci
 
-This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It took 13 minutes on 15 cores at `NUM_THREADS=6` on a clean clone of commit 8035541, with a detailed route beside it. `make signoff` builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state, proof) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision in the background from the base's routed database (`make eco-synth eco-gds`), which it then signs off with `make eco-signoff` (sign-off, cell count, scan shift, flow and Vt checks, views). `make release` runs the sign-off command with `--release` on both levels. On this 15-core machine the base flow took about four hours (detailed route 128 minutes at 10 threads, the hold ECO's reroute 88 minutes at 14), the sign-off 35 minutes and the proof an hour; the revision's layout has not yet run to its end. `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
+This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It passed in 26 minutes on this 15-core machine at `NUM_THREADS=6` on a clean clone of commit 3b89bd8, beside the base's project checks (13 minutes on the faster machine of commit 8035541). `make signoff` builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state, proof) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision in the background from the base's routed database (`make eco-synth eco-gds`), which it then signs off with `make eco-signoff` (sign-off, cell count, scan shift, flow and Vt checks, views). `make release` runs the sign-off command with `--release` on both levels. On this 15-core machine the base flow took about four hours (detailed route 128 minutes at 10 threads, the hold ECO's reroute 88 minutes at 14), the sign-off 35 minutes and the proof an hour; the revision's layout has not yet run to its end. `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
 
 ## Layout of the repository
 
