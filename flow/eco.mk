@@ -8,11 +8,12 @@ ECO_REPORTS := $(ECO_DIR)/reports
 ECO_OPENROAD := openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_SETTINGS := $(ROUTE_SETTINGS) flow/settings/eco.tcl
 
-.PHONY: eco eco-synth eco-place eco-layout eco-final eco-gds eco-count eco-scan-check eco-src eco-views eco-signoff
+.PHONY: eco eco-synth eco-place eco-layout eco-vt eco-final eco-gds eco-count eco-scan-check eco-src eco-views eco-signoff
 
 eco-synth: $(ECO_DIR)/1_synth.v
 eco-place: $(ECO_DIR)/6_eco_place.odb
 eco-layout: $(ECO_DIR)/6_eco.odb
+eco-vt: $(ECO_DIR)/6_eco_vt.odb
 eco-final: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.gds
 eco: eco-synth eco-gds eco-count eco-scan-check
@@ -44,11 +45,22 @@ $(ECO_DIR)/6_eco.odb: $(ECO_DIR)/layout.inputs | $(LIBS)
 	  FLOW_REPORTS=$(ECO_REPORTS) $(ECO_OPENROAD) flow/scripts/eco_layout.tcl)
 	@cat $(ECO_REPORTS)/eco_layout.txt
 
-$(ECO_DIR)/final.inputs: $(ECO_DIR)/6_eco.odb FORCE
+# setup after the change, mended on the routed database by Vt swaps on extracted wires
+$(ECO_DIR)/vt.inputs: $(ECO_DIR)/6_eco.odb FORCE
+	$(call stamp,$< $(ECO_REPORTS)/eco_layout_cells.txt $(ROUTE_SETTINGS) flow/settings/eco.tcl flow/settings/eco_vt.tcl \
+	  flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/eco_vt.tcl)
+
+$(ECO_DIR)/6_eco_vt.odb: $(ECO_DIR)/vt.inputs | $(LIBS)
+	$(call eco_stage,eco_vt,FLOW_INPUT=$(ECO_DIR)/6_eco.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(ECO_REPORTS) \
+	  ECO_CELLS=$(ECO_REPORTS)/eco_layout_cells.txt ECO_VT_SPEF=$(ECO_DIR)/6_eco_vt_start.spef \
+	  $(ECO_OPENROAD) flow/scripts/eco_vt.tcl)
+	@sed -n '/^Startpoint/q;p' $(ECO_REPORTS)/eco_vt.txt
+
+$(ECO_DIR)/final.inputs: $(ECO_DIR)/6_eco_vt.odb FORCE
 	$(call stamp,$< $(ROUTE_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/final.tcl)
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/final.inputs | $(LIBS)
-	$(call eco_stage,final,FLOW_INPUT=$(ECO_DIR)/6_eco.odb FLOW_DEF=$(ECO_DIR)/6_final.def FLOW_NETLIST=$(ECO_DIR)/6_final.v \
+	$(call eco_stage,final,FLOW_INPUT=$(ECO_DIR)/6_eco_vt.odb FLOW_DEF=$(ECO_DIR)/6_final.def FLOW_NETLIST=$(ECO_DIR)/6_final.v \
 	  FLOW_SPEF=$(ECO_DIR)/6_final.spef FLOW_OUTPUT=$@ FLOW_REPORTS=$(ECO_REPORTS) $(ECO_OPENROAD) flow/scripts/final.tcl)
 
 # the technology file finds its LEFs from the folder of the DEF
