@@ -193,7 +193,7 @@ Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity 
 Reordering ECO
 --------------
 
-The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. Every signal wire is then removed and the block is routed again from the guides, as in the hold ECO. An incremental detailed route on the kept wires can be tried first (``eco_incremental_iterations``), but on the signed-off base it left 1,478 markers at 60% of its first iteration after 7.5 minutes of pin access (runs/eco-01), so it is set to 0. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01).
+The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. Every signal wire is then removed and the block is routed again from the guides, as in the hold ECO. An incremental detailed route on the kept wires can be tried first (``eco_incremental_iterations``), but on the signed-off base it left 1,478 markers at 60% of its first iteration after 7.5 minutes of pin access (runs/eco-01), so it is set to 0. The stage holds setup through the change to the start's worst slack on the placement estimate, but that worst slack is the reset max-delay paths' artefact of the scan-free constraints (-100.9 ps), so the target fell to 0 and nothing was resized; once routed and extracted the change missed by 12.1 ps at SS (runs/eco-02). A second stage, ``flow/scripts/eco_vt.tcl`` (``make eco-vt``, settings in ``flow/settings/eco_vt.tcl``), therefore extracts the routed database and, on every path of the ``clk`` and ``cfg_clk`` groups short of 10 ps at SS, swaps the new cells and the base's combinational cells (clock and hold delay cells aside) to their SLVT twins. A swap keeps footprint and pins, so no wire changes and no cell moves; each swapped cell of the base counts as resized. The stage fails if setup at SS or hold at either corner is then negative. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01).
 
 ``make signoff`` builds the base to GDS, then starts the reordering revision's layout (``make eco-synth eco-gds``, at ``ECO_THREADS``, 8 by default) in the background while the base goes through the sign-off command and the project's checks, and signs off the revision (``make eco-signoff``) once both are done, so that the two levels' records in ``runs/signoff.csv`` are written one after the other. The background layout runs with ``make -o`` on the base's final database and GDS, so that it does not check the base's stages while the foreground brings them up to date; its log is ``build/eco/layout.log``. ``make release`` then runs the sign-off command with ``--release`` on both levels.
 

@@ -8,7 +8,7 @@ ECO_REPORTS := $(ECO_DIR)/reports
 ECO_OPENROAD := openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_SETTINGS := $(ROUTE_SETTINGS) flow/settings/eco.tcl
 
-.PHONY: eco eco-synth eco-place eco-layout eco-vt eco-final eco-gds eco-count eco-scan-check eco-src eco-views eco-signoff
+.PHONY: eco eco-synth eco-place eco-layout eco-vt eco-final eco-gds eco-count eco-scan-check eco-clock-check eco-src eco-views eco-signoff
 
 eco-synth: $(ECO_DIR)/1_synth.v
 eco-place: $(ECO_DIR)/6_eco_place.odb
@@ -83,6 +83,11 @@ eco-count: $(ECO_DIR)/6_final.odb
 eco-scan-check: $(ECO_DIR)/6_final.odb | $(LIBS)
 	NUM_THREADS=$(ECO_THREADS) scripts/scan_check.sh $< $(ECO_DIR)/scan
 
+# cfg_clk against clk on the revision's extracted wires: the tree's cells are frozen, but its wires were routed again
+eco-clock-check: $(ECO_DIR)/6_final.odb | $(LIBS)
+	CHECK_INPUT=$< CHECK_SPEF=$(ECO_DIR)/6_final.spef CHECK_REPORT=$(ECO_REPORTS)/clock_check.txt \
+	  $(ECO_OPENROAD) scripts/clock_check.tcl
+
 # patched copy of the RTL and testbench that design_eco.json names
 eco-src:
 	scripts/eco_src.sh
@@ -93,7 +98,7 @@ eco-views: $(ECO_DIR)/6_final.gds
 # sign-off of the revision and the project's checks on its layout
 eco-signoff: $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds eco-src
 	signoff run signoff/mrigal_slc_eco.toml --record; status=$$?; \
-	$(MAKE) eco-count eco-scan-check || status=1; \
+	$(MAKE) eco-count eco-scan-check eco-clock-check || status=1; \
 	$(MAKE) flow-check vt-check CHECK_INPUT=$(ECO_DIR)/6_final.odb || status=1; \
 	$(MAKE) eco-views || status=1; \
 	exit $$status
