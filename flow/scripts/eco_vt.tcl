@@ -7,6 +7,37 @@
 # SS on extracted wires, the logic cells are swapped to their SLVT twins: the new cells, flops among them,
 # and the base's combinational cells other than clock cells and hold delay cells. A swap keeps footprint
 # and pins, so wires and parasitics stay valid and no cell moves; each swapped base cell counts as resized.
+# Extraction drops the router's patch metal from the database in memory (runs/signoff-03): written after it,
+# the database lost 8 shapes on M2 that sign-off's lvs then missed in the GDS (runs/eco-02). The swaps found
+# here are therefore applied in a session of its own to the database as routed, read afresh.
+set swap_file [file rootname $::env(FLOW_OUTPUT)].swaps
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "apply"} {
+  source flow/scripts/load.tcl
+  read_db $::env(FLOW_INPUT)
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set file [open $swap_file]
+  set count 0
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 3} {
+      error "eco_vt: unparsed line in $swap_file: $line"
+    }
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from || [$db findMaster $to] eq "NULL"} {
+      error "eco_vt: cannot swap $name from $from to $to"
+    }
+    if {![$inst swapMaster [$db findMaster $to]]} {
+      error "eco_vt: $name cannot take $to"
+    }
+    incr count
+  }
+  close $file
+  puts "eco_vt: $count swaps applied to the database as routed"
+  write_db $::env(FLOW_OUTPUT)
+  exit
+}
+
 set corners {ss ff}
 source flow/scripts/load.tcl
 source flow/settings/eco.tcl
@@ -167,4 +198,10 @@ foreach corner $corners {
     }
   }
 }
-write_db $::env(FLOW_OUTPUT)
+set file [open $swap_file w]
+foreach swap $swaps {
+  puts $file [list [lindex $swap 2] [lindex $swap 3] [lindex $swap 4]]
+}
+close $file
+set ::env(ECO_STEP) apply
+exec openroad -no_init -threads 1 -exit flow/scripts/eco_vt.tcl >@ stdout 2>@ stderr
