@@ -8,7 +8,7 @@ ECO_REPORTS := $(ECO_DIR)/reports
 ECO_OPENROAD := openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_SETTINGS := $(ROUTE_SETTINGS) flow/settings/eco.tcl
 
-.PHONY: eco eco-synth eco-place eco-layout eco-vt eco-final eco-gds eco-count eco-scan-check eco-clock-check eco-src eco-views eco-signoff
+.PHONY: eco eco-synth eco-place eco-layout eco-vt eco-final eco-gds eco-count eco-scan-check eco-clock-check eco-xcheck eco-src eco-views eco-signoff
 
 eco-synth: $(ECO_DIR)/1_synth.v
 eco-place: $(ECO_DIR)/6_eco_place.odb
@@ -88,6 +88,12 @@ eco-clock-check: $(ECO_DIR)/6_final.odb | $(LIBS)
 	CHECK_INPUT=$< CHECK_SPEF=$(ECO_DIR)/6_final.spef CHECK_REPORT=$(ECO_REPORTS)/clock_check.txt \
 	  $(ECO_OPENROAD) scripts/clock_check.tcl
 
+# four-state simulation after reset on the revision's RTL. Icarus Verilog 13 does not elaborate the patched
+# slc_hold_match.sv (a part-select of an element of a packed array picked by a loop variable), so this fails
+# (runs/eco-02).
+eco-xcheck: eco-src
+	$(MAKE) xcheck XCHECK_BUILD=build/eco/xcheck XCHECK_RTL=build/eco/src/rtl
+
 # patched copy of the RTL and testbench that design_eco.json names
 eco-src:
 	scripts/eco_src.sh
@@ -98,7 +104,7 @@ eco-views: $(ECO_DIR)/6_final.gds
 # sign-off of the revision and the project's checks on its layout
 eco-signoff: $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds eco-src
 	signoff run signoff/mrigal_slc_eco.toml --record; status=$$?; \
-	$(MAKE) eco-count eco-scan-check eco-clock-check || status=1; \
-	$(MAKE) flow-check vt-check CHECK_INPUT=$(ECO_DIR)/6_final.odb || status=1; \
+	$(MAKE) eco-count eco-scan-check eco-clock-check eco-xcheck || status=1; \
+	$(MAKE) flow-check vt-check CHECK_INPUT=$(ECO_DIR)/6_final.odb CHECK_PREREPAIR=$(FLOW_REPORTS)/place_prerepair_area.txt || status=1; \
 	$(MAKE) eco-views || status=1; \
 	exit $$status

@@ -63,7 +63,9 @@ foreach inst [$block getInsts] {
 }
 
 # utilisation as sign-off counts it, on the placed scan netlist before timing repair, within one point of the target
-set prerepair_file [file join [file dirname $input] reports place_prerepair_area.txt]
+# the placement stage's record beside the database, or CHECK_PREREPAIR for a revision placed on another's rows
+set prerepair_file [expr {[info exists ::env(CHECK_PREREPAIR)] ? $::env(CHECK_PREREPAIR) \
+  : [file join [file dirname $input] reports place_prerepair_area.txt]}]
 set prerepair_line ""
 if {[file exists $prerepair_file]} {
   set channel [open $prerepair_file]
