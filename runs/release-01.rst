@@ -21,4 +21,14 @@ Every recorded figure was measured again within its tolerance (``setup_slack_ns`
 Reordering revision
 -------------------
 
-On the revision's build (commit 7263e07, whose sign-off configuration equals 06ffbaf's), ``signoff run signoff/mrigal_slc_eco.toml --release --out build/signoff/mrigal_slc_eco_release`` was started once ``make eco-signoff`` had recorded the revision's figures, beside that invocation's project checks. It had not ended when this record was written.
+On the revision's build (commit 7263e07, whose sign-off configuration equals 06ffbaf's), ``signoff run signoff/mrigal_slc_eco.toml --release --out build/signoff/mrigal_slc_eco_release`` was started once ``make eco-signoff`` had recorded the revision's figures, beside that invocation's project checks. It took 1 hour 21 minutes::
+
+    PASS  frozen       9 of 9 items passed, 338 s
+    PASS  lvs          7 of 7 items passed, 471 s
+    PASS  gatesim      24 of 24 items passed, 4393 s
+    PASS  ir           2 of 2 items passed, 4840 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS mrigal_slc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make release`` itself, which runs both commands in turn, was not run; the two runs above are its two commands.

@@ -28,4 +28,4 @@ eco-01,reordering ECO on the base up to global route (150 cells added; equiv and
 route-06,hold ECO with cfg_clk matched on extracted wires (3 SLVT swaps) and full reroute from guides,+15.8 (sign-off),0,+9.3 (sign-off FF; both modes),0,0,17706 before fillers,57,runs/route-06.rst
 signoff-06,SIGNOFF PASS on route-06 (6ca9cc0); every project check passes (cfg_clk 9.7 ps from clk at SS),+15.8,0,+9.3,0,0 (deck pass),17706 before fillers,57,runs/signoff-06.rst
 eco-02,reordering ECO routed on the signed-off base (150 cells added; full reroute from guides; -12.1 ps at SS) then 41 Vt swaps on the routed database; SIGNOFF PASS at mrigal_slc_eco (18448aa),+15.3 (sign-off),0,+9.1 (sign-off FF; both modes),0,0 (deck pass),9044 (sign-off cell area),57,runs/eco-02.rst
-release-01,signoff run --release on both revisions,,,,,,,,runs/release-01.rst
+release-01,signoff run --release on both revisions: SIGNOFF PASS at mrigal_slc and mrigal_slc_eco,,,,,,,,runs/release-01.rst

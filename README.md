@@ -10,7 +10,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-Release 1.0 is commit 06ffbaf. Its RTL, constraints, layout flow and sign-off configuration are those that gave the figures below (the revision's layout was built at 18448aa, whose layout flow 06ffbaf keeps; 06ffbaf adds the revision's four-state target and points the flow check at the base's placement record). Later commits change only documents and run records. Both revisions are signed off at 900 MHz. `signoff run --release` passed on the base; on the revision it had not ended when this was written (runs/release-01).
+Release 1.0 is commit 06ffbaf. Its RTL, constraints, layout flow and sign-off configuration are those that gave the figures below (the revision's layout was built at 18448aa, whose layout flow 06ffbaf keeps; 06ffbaf adds the revision's four-state target and points the flow check at the base's placement record). Later commits change only documents and run records. Both revisions are signed off at 900 MHz, and `signoff run --release` passes on each (runs/release-01).
 
 - The base revision (`mrigal_slc`): `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder gave SIGNOFF PASS, and the flow, Vt, clock, scan shift, four-state and proof checks and the views' port check pass on the same layout (runs/route-06, runs/signoff-06). The base's stages are the same at 18448aa (no input of theirs changed since), and `signoff run --release` on that build passed.
 - The reordering revision (`mrigal_slc_eco`): laid out by the layout ECO on the signed-off routed base (150 cells added, every signal net routed again from its guides), its setup mended by 41 Vt swaps on the routed database, and signed off by `make eco-signoff` on the same build (runs/eco-02): SIGNOFF PASS, with the cell count, scan shift, clock and views checks passing. That invocation ended with an error, because the flow check found no placement record beside the revision's database; with the check pointed at the base's record (commit 06ffbaf) the flow and Vt checks passed, run by hand. Its four-state check cannot run (see Open).
@@ -51,7 +51,7 @@ Figures of the base are from `make signoff` on a clean checkout of commit 6ca9cc
 | Restructuring proof | equal to the reference | equal | the change does not touch the replacement state, and the revision's netlist is equal to its patched RTL (the sign-off's equivalence check) | `make proof`; eco-02 |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built; every port within its budget, least margin 40.9 ps on `xlt_ready` at SS (setup) and 9.8 ps on `axi_wdata[1]` at FF (hold) | built by `make eco-views`; every port within its budget, least margin 33.0 ps on `xlt_ready` at SS (setup) and 10.0 ps on `axi_wdata[1]` at FF (hold) | signoff-06; eco-02 |
 | ECO size | at most 400 cells added or moved | | 150 added, 36 resized (Vt swaps), 0 moved, 0 removed: 186 changed; the four new flops on an existing clock leaf, no clock cell added | eco-02 (cell count and frozen check) |
-| Release | `signoff run --release` passes | pass | not yet known: the run had not ended when this was written | release-01 |
+| Release | `signoff run --release` passes | pass | pass | release-01 |
 
 ## Tools
 
