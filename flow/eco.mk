@@ -88,9 +88,9 @@ eco-clock-check: $(ECO_DIR)/6_final.odb | $(LIBS)
 	CHECK_INPUT=$< CHECK_SPEF=$(ECO_DIR)/6_final.spef CHECK_REPORT=$(ECO_REPORTS)/clock_check.txt \
 	  $(ECO_OPENROAD) scripts/clock_check.tcl
 
-# four-state simulation after reset on the revision's RTL. Icarus Verilog 13 does not elaborate the patched
-# slc_hold_match.sv (a part-select of an element of a packed array picked by a loop variable), so this fails
-# (runs/eco-02).
+# four-state simulation after reset on the revision's RTL. The patched hold match takes identifier bits 12:9
+# of each record by continuous assigns, since Icarus Verilog 13 does not elaborate a part-select of an element
+# of a packed array picked by a loop variable (runs/eco-02, runs/eco-03).
 eco-xcheck: eco-src
 	$(MAKE) xcheck XCHECK_BUILD=build/eco/xcheck XCHECK_RTL=build/eco/src/rtl
 
