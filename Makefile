@@ -136,8 +136,12 @@ $(FLOW_DIR)/6_route_repair.odb: $(FLOW_DIR)/route_repair.inputs
 $(FLOW_DIR)/route_eco.inputs: $(FLOW_DIR)/6_route_repair.odb FORCE
 	$(call stamp,$< $(FLOW_DIR)/6_route.spef $(ROUTE_SETTINGS) flow/settings/route_eco.tcl flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/route_eco.tcl flow/scripts/clock_rematch.tcl)
 
+# The hold ECO routes the whole block again; its thread count is pinned apart from the rest, at the count that
+# made the signed-off base (runs/route-06), since the router repeats exactly only at a fixed count.
+ROUTE_ECO_THREADS ?= 14
+
 $(FLOW_DIR)/6_route_eco.odb: $(FLOW_DIR)/route_eco.inputs
-	$(call run_stage,route_eco,FLOW_INPUT=$(FLOW_DIR)/6_route_repair.odb FLOW_SPEF=$(FLOW_DIR)/6_route.spef FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/route_eco.tcl)
+	$(call run_stage,route_eco,FLOW_INPUT=$(FLOW_DIR)/6_route_repair.odb FLOW_SPEF=$(FLOW_DIR)/6_route.spef FLOW_OUTPUT=$@ openroad -no_init -threads $(ROUTE_ECO_THREADS) -exit flow/scripts/route_eco.tcl)
 
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/6_route_eco.odb FORCE
 	$(call stamp,$< $(ROUTE_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/final.tcl)
@@ -204,29 +208,36 @@ early: $(FLOW_DIR)/4_place.odb
 proof:
 	scripts/restructure_proof.sh bff53e8053ad80608e3df2877f410987ed657724 rtl
 
-# Both revisions to GDS, the sign-off command and the project's own checks. The reordering revision is laid
-# out from the base's routed database in the background while the base is judged (-o keeps that sub-make off
-# the base's stages, which the checks below bring up to date one at a time); its sign-off follows the base's,
-# so that the two records are written one after the other.
+# Both revisions to GDS, the sign-off command and the project's own checks. The restructuring proof reads only
+# the RTL, so it runs in the background from the start. The reordering revision is laid out from the base's
+# routed database in the background while the base is judged (-o keeps that sub-make off the base's stages,
+# which the checks below bring up to date one at a time); its sign-off follows the base's, so that the two
+# records are written one after the other.
 ECO_LAYOUT_LOG := build/eco/layout.log
-signoff: $(FLOW_DIR)/6_final.gds
-	@mkdir -p $(dir $(ECO_LAYOUT_LOG))
+PROOF_LOG := build/proof.log
+signoff:
+	@mkdir -p $(dir $(ECO_LAYOUT_LOG)) $(dir $(PROOF_LOG))
+	$(MAKE) proof > $(PROOF_LOG) 2>&1 & proof=$$!; \
+	$(MAKE) gds || { wait $$proof; exit 1; }; \
 	$(MAKE) -o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/6_final.gds eco-synth eco-gds > $(ECO_LAYOUT_LOG) 2>&1 & eco=$$!; \
 	signoff run signoff/mrigal_slc.toml --record; status=$$?; \
 	$(MAKE) flow-check vt-check CHECK_INPUT=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) scan-check SCAN_INPUT=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) proof || status=1; \
 	$(MAKE) views views-check || status=1; \
+	wait $$proof || status=1; tail -3 $(PROOF_LOG); \
 	wait $$eco || { tail -30 $(ECO_LAYOUT_LOG); status=1; }; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# the release bars of both revisions, after make signoff
+# the release bars of both revisions, after make signoff, side by side, each in a folder of its own so that the
+# sign-off runs' logs stay
 release:
-	signoff run signoff/mrigal_slc.toml --release; status=$$?; \
-	signoff run signoff/mrigal_slc_eco.toml --release || status=1; \
+	@mkdir -p build/release
+	signoff run signoff/mrigal_slc.toml --release --out build/release/mrigal_slc > build/release_mrigal_slc.log 2>&1 & base=$$!; \
+	signoff run signoff/mrigal_slc_eco.toml --release --out build/release/mrigal_slc_eco; status=$$?; \
+	wait $$base || status=1; cat build/release_mrigal_slc.log; \
 	exit $$status
 
 ci:
