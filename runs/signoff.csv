@@ -38,6 +38,6 @@ mrigal_slc_eco,max_delays_ns,0.555
 mrigal_slc_eco,period_ns,1.111
 mrigal_slc_eco,power_mw,97.4447
 mrigal_slc_eco,setup_slack_ns,0.015281
-mrigal_slc_eco,synth_cells,48060
+mrigal_slc_eco,synth_cells,48051
 mrigal_slc_eco,timed_endpoints,45324
 mrigal_slc_eco,wire_length_um,571573
