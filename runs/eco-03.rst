@@ -70,4 +70,4 @@ The incremental detailed route on the kept wires had been stopped in its first i
 
   a flop of the miss tracker that the change does not touch, 2 hours 10 minutes after the start. No routed database was written.
 
-This is the third attempt at an incremental detailed route on this block to end on markers around the kept wires and then DRT-1231 at an untouched pin (the hold ECO in runs/route-05, the change in runs/eco-01, and this one run to its end). The revision's route from the guides (2 hours at 14 threads, runs/eco-02) stays, and the ``eco_incremental_iterations`` setting stays at 0.
+This is the third attempt at an incremental detailed route on this block: the hold ECO's (runs/route-05) left 751 and then 682 markers and stopped on DRT-1231 at an untouched scan pin, the change's first (runs/eco-01) was stopped at 1,478 markers in its first iteration, and this one, run to its end, stopped on DRT-1231 as above. The revision's route from the guides (2 hours at 14 threads, runs/eco-02) stays, and the ``eco_incremental_iterations`` setting stays at 0.

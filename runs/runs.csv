@@ -30,3 +30,4 @@ signoff-06,SIGNOFF PASS on route-06 (6ca9cc0); every project check passes (cfg_c
 eco-02,reordering ECO routed on the signed-off base (150 cells added; full reroute from guides; -12.1 ps at SS) then 41 Vt swaps on the routed database; SIGNOFF PASS at mrigal_slc_eco (18448aa),+15.3 (sign-off),0,+9.1 (sign-off FF; both modes),0,0 (deck pass),9044 (sign-off cell area),57,runs/eco-02.rst
 release-01,signoff run --release on both revisions: SIGNOFF PASS at mrigal_slc and mrigal_slc_eco,,,,,,,,runs/release-01.rst
 eco-03,revision patch rewritten for Icarus (four-state check passes; layout unchanged); make signoff as one invocation on the release build: SIGNOFF PASS at mrigal_slc and mrigal_slc_eco with every project check and the proof (30f10f4); incremental route of the change run to its end stops on DRT-1231,+15.3 (sign-off),0,+9.1 (sign-off FF; both modes),0,0 (deck pass),9044 (sign-off cell area),57,runs/eco-03.rst
+release-02,make release at 30f10f4: SIGNOFF PASS at mrigal_slc and mrigal_slc_eco under the release bars (record 23 of 23 each),,,,,,,,runs/release-02.rst

@@ -10,23 +10,24 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-Release 1.0 is commit 06ffbaf. Its RTL, constraints, layout flow and sign-off configuration are those that gave the figures below (the revision's layout was built at 18448aa, whose layout flow 06ffbaf keeps; 06ffbaf adds the revision's four-state target and points the flow check at the base's placement record). Later commits change only documents and run records. Both revisions are signed off at 900 MHz, and `signoff run --release` passes on each (runs/release-01).
+Release 1.0 is commit 30f10f4. Its RTL, the revision's patches, constraints, layout flow and sign-off configuration are those that gave the figures below, and one `make signoff` at that commit signed off both revisions on their build (runs/eco-03). Later commits change only documents and run records. Both revisions are signed off at 900 MHz, and `make release` at that commit passed the release bars on each (runs/release-02). Commit 06ffbaf was named release 1.0 before the revision's four-state check could run; 30f10f4 takes its place with the same layouts.
 
-- The base revision (`mrigal_slc`): `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder gave SIGNOFF PASS, and the flow, Vt, clock, scan shift, four-state and proof checks and the views' port check pass on the same layout (runs/route-06, runs/signoff-06). The base's stages are the same at 18448aa (no input of theirs changed since), and `signoff run --release` on that build passed.
-- The reordering revision (`mrigal_slc_eco`): laid out by the layout ECO on the signed-off routed base (150 cells added, every signal net routed again from its guides), its setup mended by 41 Vt swaps on the routed database, and signed off by `make eco-signoff` on the same build (runs/eco-02): SIGNOFF PASS, with the cell count, scan shift, clock and views checks passing. That invocation ended with an error, because the flow check found no placement record beside the revision's database; with the check pointed at the base's record (commit 06ffbaf) the flow and Vt checks passed, run by hand. Its four-state check cannot run (see Open).
+- The base revision (`mrigal_slc`): laid out by two invocations of `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder (runs/route-06, runs/signoff-06). No input of its stages has changed since, so its layout is the one that release 1.0 builds.
+- The reordering revision (`mrigal_slc_eco`): laid out by the layout ECO on the signed-off routed base (150 cells added, every signal net routed again from its guides), its setup mended by 41 Vt swaps on the routed database (runs/eco-02, commit 18448aa, whose layout stages release 1.0 keeps). The patch of its hold match was then rewritten so that Icarus Verilog elaborates it (commit da65b68); the layout stage does not read the patch, and the sign-off's equivalence checks show the routed netlist equal to the rewritten RTL (runs/eco-03).
+- `make signoff` at commit 30f10f4 ran as one command on that build, every layout stage being current: SIGNOFF PASS at `mrigal_slc` and `mrigal_slc_eco`, and every project check of both (flow, Vt, clock, scan shift, four-state, views, the revision's cell count) and the restructuring proof passed, in 2 hours 26 minutes (runs/eco-03).
 
 RTL is frozen, with the outline that the specification's floorplan section derives, and the replacement state's restructuring is proved equal to the reference.
 
-Closed: every check of the sign-off command on both revisions, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the frozen check of the revision against the base, the bench on RTL and on both netlists, mutants and coverage; the project's flow, Vt, clock, scan shift and views checks on both, the four-state check and the restructuring proof on the base, and the ECO cell count.
+Closed: every check of the sign-off command on both revisions, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the frozen check of the revision against the base, the bench on RTL and on both netlists, mutants and coverage; the project's flow, Vt, clock, scan shift, four-state and views checks on both, the restructuring proof, and the ECO cell count.
 
 Open:
-- `make signoff` has not run from a clean checkout to its end as one invocation. The base's build was two invocations of it in one folder (stopped once at the hold ECO and started again at 14 threads, the stamps keeping every earlier stage), with the project's checks started by hand beside the sign-off and its own proof run stopped; the revision was then built and signed off by `make eco-gds` and `make eco-signoff` in the same folder, and the release runs were started by hand. On this 15-core machine the whole command takes about seven hours (base flow about four, the revision's layout about two and a quarter, sign-offs, checks and proof the rest), more than a working session here allows.
-- The four-state simulation after reset of the revision (`make eco-xcheck`, part of `make eco-signoff`) fails to compile: Icarus Verilog 13 rejects the patched `slc_hold_match.sv`, whose compares take a part-select of an element of a packed array picked by a loop variable (legal SystemVerilog, which Verilator, Yosys and the sign-off command read). The revision is therefore not shown free of X after reset by the project's own check; the sign-off's gate-level runs from random and all-ones starts pass. Rewriting the compares would change the signed-off revision, so it is left for a later revision of the patch.
+- `make signoff` has not run from a clean checkout with an empty build folder to its end as one invocation. On this 15-core machine its longest chain is about 8 hours 30 minutes: the base to GDS about 4 hours 35 minutes (three quarters of it the detailed route and the hold ECO's full route), the revision's layout about 2 hours 20 minutes (its full route two hours), and the revision's sign-off and checks about an hour and a half. That is more than a working session here allows, so the layouts were built in parts with the same stamps: the base by two invocations of `make signoff` in one folder (stopped once at the hold ECO and started again at 14 threads, the count now pinned for that stage), the revision by `make eco-gds`, and then one `make signoff` on the finished build. An incremental detailed route, which would shorten both later routes, was tried three times on this block: each left hundreds to thousands of markers around the kept wires, and the two runs that went past their first iteration stopped on DRT-1231, a pin with no access point that the change did not touch (runs/route-05, runs/eco-01, runs/eco-03).
 - The layout ECO holds setup through the change to the start's worst slack, which on the signed-off base is the flow's reset max-delay artefact, so it repairs nothing; the Vt stage after the route makes up for it (runs/eco-02). The rule is left as it is, since changing it would change the signed-off revision.
+- The revision's bench runs take 49 s in all; the sign-off notes that over 40 s slows its gate-level runs and mutants. This is a note of the command, not a bar.
 
 ## Targets and results
 
-Figures of the base are from `make signoff` on a clean checkout of commit 6ca9cc0 (runs/route-06, runs/signoff-06); those of the reordering revision from `make eco-gds` and `make eco-signoff` on the same build at commit 18448aa (runs/eco-02). runs/signoff.csv holds both sign-off runs' recorded figures.
+The layouts are those of runs/route-06 (the base, from a clean checkout of commit 6ca9cc0) and runs/eco-02 (the revision, commit 18448aa). `make signoff` at commit 30f10f4 measured both again (runs/eco-03), and runs/signoff.csv holds the figures that its two sign-off runs recorded: each equals the earlier runs' figure except the revision's synthesised cell count, which the rewritten patch changed. Rows that name only the earlier runs give figures read from those runs' reports.
 
 | Target | Specification | Base | Reordering revision | Run |
 |---|---|---|---|---|
@@ -35,7 +36,7 @@ Figures of the base are from `make signoff` on a clean checkout of commit 6ca9cc
 | Bench | every run passes | 12 of 12 on RTL, synthesised and final netlists | 12 of 12 on RTL, synthesised and final netlists | same |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | same |
 | Coverage | 90% lines and branches | 100% lines, 98.2% branches | 100% lines, 98.2% branches | same |
-| Planned size | about 48,000 cells | 47,840 logic cells, 61,560 placed (`cells` in the limits is a ceiling of 96,000) | 48,060 synthesised | signoff-06, flow check; eco-02 |
+| Planned size | about 48,000 cells | 47,840 logic cells, 61,560 placed (`cells` in the limits is a ceiling of 96,000) | 48,051 synthesised | signoff-06, flow check; eco-03 |
 | Outline | die at most 33,148 um2, 2:1 | die 257.48 x 128.74 um (33,148 um2), core 249.43 x 124.47 um | unchanged (frozen check) | flow check; eco-02 |
 | Utilisation | 52% at RTL freeze | 52.0% before repair, 57.0% after | 52.0% before repair (the base's placement, which the revision keeps), 57.1% after | flow check |
 | Setup at SS, 5% OCV, 35 ps | met | +15.8 ps (TT +150.3, FF +206.1); shift +5.98 ns | +15.3 ps (TT +141.4, FF +195.4); shift +5.98 ns | signoff-06; eco-02 |
@@ -47,11 +48,11 @@ Figures of the base are from `make signoff` on a clean checkout of commit 6ca9cc
 | Clock skew and insertion | `cfg_clk` within 20 ps of `clk` | `clk` 386.3 ps mean at SS (spread 50.5 ps), `cfg_clk` 395.9 ps: 9.7 ps apart (0.6 ps at FF) | `clk` 387.4 ps mean at SS (spread 51.6 ps), `cfg_clk` 395.0 ps: 7.7 ps apart (-0.4 ps at FF) | clock check |
 | Vt mix | SLVT at most 25% | 0.6% SLVT, 99.2% LVT | 0.7% SLVT (432 of 61,710 cells), 99.2% LVT | Vt check |
 | Scan | 16 chains, no chain across clocks | 16 chains of 245 to 676 flops, shift simulation through every chain | 16 chains of 245 to 680 flops (the four new flops in chain 9), shift simulation through every chain | scan check |
-| Four-state | no X after reset | pass | **not met**: the check cannot run, since Icarus Verilog 13 does not elaborate the revision's hold match (a part-select of an element of a packed array picked by a loop variable); listed as a miss | `make xcheck`; `make eco-xcheck` |
-| Restructuring proof | equal to the reference | equal | the change does not touch the replacement state, and the revision's netlist is equal to its patched RTL (the sign-off's equivalence check) | `make proof`; eco-02 |
+| Four-state | no X after reset | pass, 17 outputs known in each of 400 cycles after reset | pass, the same, on the patched RTL | `make xcheck`, `make eco-xcheck`; eco-03 |
+| Restructuring proof | equal to the reference | equal, by induction | the change does not touch the replacement state, and the revision's netlist is equal to its patched RTL (the sign-off's equivalence checks) | `make proof`; eco-03 |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built; every port within its budget, least margin 40.9 ps on `xlt_ready` at SS (setup) and 9.8 ps on `axi_wdata[1]` at FF (hold) | built by `make eco-views`; every port within its budget, least margin 33.0 ps on `xlt_ready` at SS (setup) and 10.0 ps on `axi_wdata[1]` at FF (hold) | signoff-06; eco-02 |
 | ECO size | at most 400 cells added or moved | | 150 added, 36 resized (Vt swaps), 0 moved, 0 removed: 186 changed; the four new flops on an existing clock leaf, no clock cell added | eco-02 (cell count and frozen check) |
-| Release | `signoff run --release` passes | pass | pass | release-01 |
+| Release | `signoff run --release` passes | pass | pass | release-02 (`make release` at 30f10f4) |
 
 ## Tools
 
@@ -61,7 +62,7 @@ The project needs the installed `signoff` command, which is its sign-off, with Y
 
     make ci
 
-This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It passed in 26 minutes on this 15-core machine at `NUM_THREADS=6` on a clean clone of commit 3b89bd8, beside the base's project checks (13 minutes on the faster machine of commit 8035541). `make signoff` builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state, proof) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision in the background from the base's routed database (`make eco-synth eco-gds`), which it then signs off with `make eco-signoff` (sign-off, cell count, scan shift, clock and four-state checks, flow and Vt checks, views). `make release` runs the sign-off command with `--release` on both levels. On this 15-core machine the base flow took about four hours (detailed route 128 minutes at 10 threads, the hold ECO's reroute 88 minutes at 14), the sign-off 35 minutes and the proof an hour; the revision's layout ECO took 2 hours 12 minutes at 14 threads (its route from the guides two hours), its Vt stage, final stage and GDS 9 minutes, and its sign-off 73 minutes (runs/eco-02). `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, the Vt stage, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
+This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It passed in 26 minutes on this 15-core machine at `NUM_THREADS=6` on a clean clone of commit 3b89bd8, beside the base's project checks (13 minutes on the faster machine of commit 8035541). `make signoff` starts the restructuring proof in the background, builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision in the background from the base's routed database (`make eco-synth eco-gds`), which it then signs off with `make eco-signoff` (sign-off, cell count, scan shift, clock and four-state checks, flow and Vt checks, views). `make release` runs the sign-off command with `--release` on both levels side by side. On this 15-core machine the base flow took about four and a half hours (detailed route 128 minutes at 10 threads, the hold ECO's route 88 minutes at 14), the revision's layout ECO 2 hours 12 minutes at 14 threads (its route from the guides two hours) and its Vt stage, final stage and GDS 9 minutes (runs/route-06, runs/eco-02); on the finished build, `make signoff` took 2 hours 26 minutes: the base's sign-off 40 minutes with the proof beside it (57 minutes), the revision's sign-off 68 minutes (runs/eco-03). The thread counts of the two full routes are pinned at those of the signed-off layouts (`ROUTE_ECO_THREADS` and `ECO_THREADS`, 14 each). `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, the Vt stage, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
 
 ## Layout of the repository
 
