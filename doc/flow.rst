@@ -80,7 +80,7 @@ Stages
      - pass or fail by item
      - 10 s
 
-Times are wall-clock figures at ``NUM_THREADS=10``, the default, which is pinned because runs repeat exactly only at a fixed thread count. The two later full routes have counts of their own, pinned at those that made the signed-off layouts: the hold ECO at ``ROUTE_ECO_THREADS`` (14, runs/route-06) and the revision's layout ECO at ``ECO_THREADS`` (14, runs/eco-02). A stage reruns when the content of one of its inputs changes, not its date. Each stage has a stamp file (``build/flow/NAME.inputs``) that holds the SHA-256 of its scripts, settings, constraints and the previous checkpoint, and the stamp is rewritten only when a hash differs. The Liberty files are decompressed at run time into ``build/flow/lib/``, because ABC reads no compressed Liberty.
+Times are wall-clock figures at ``NUM_THREADS=10``, the default, which is pinned because runs repeat exactly only at a fixed thread count. The two later routes have counts of their own, pinned at those that made the signed-off layouts: the hold ECO at ``ROUTE_ECO_THREADS`` (14, runs/route-06) and the revision's layout ECO, whose incremental route passes run at ``ECO_THREADS`` (14, runs/eco-04). A stage reruns when the content of one of its inputs changes, not its date. Each stage has a stamp file (``build/flow/NAME.inputs``) that holds the SHA-256 of its scripts, settings, constraints and the previous checkpoint, and the stamp is rewritten only when a hash differs. The Liberty files are decompressed at run time into ``build/flow/lib/``, because ABC reads no compressed Liberty.
 
 Synthesis
 ---------
@@ -193,11 +193,11 @@ Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity 
 Reordering ECO
 --------------
 
-The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. Every signal wire is then removed and the block is routed again from the guides, as in the hold ECO. An incremental detailed route on the kept wires can be tried first (``eco_incremental_iterations``), but on the signed-off base it left 1,478 markers at 60% of its first iteration after 7.5 minutes of pin access (runs/eco-01), and run to its end on the revision's placed database it left 2,186 markers after its first iteration and 776 after its second, on every layer, and then stopped on DRT-1231 at a pin of the miss tracker that the change does not touch (runs/eco-03), so it is set to 0. The stage holds setup through the change to the start's worst slack on the placement estimate, but that worst slack is the reset max-delay paths' artefact of the scan-free constraints (-100.9 ps), so the target fell to 0 and nothing was resized; once routed and extracted the change missed by 12.1 ps at SS (runs/eco-02). A second stage, ``flow/scripts/eco_vt.tcl`` (``make eco-vt``, settings in ``flow/settings/eco_vt.tcl``), therefore extracts the routed database and, on every path of the ``clk`` and ``cfg_clk`` groups short of 10 ps at SS, swaps the new cells and the base's combinational cells (clock and hold delay cells aside) to their SLVT twins. A swap keeps footprint and pins, so no wire changes and no cell moves; each swapped cell of the base counts as resized. The stage fails if setup at SS or hold at either corner is then negative. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01).
+The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. The wires of the change's nets are removed (273 nets), and the change is routed incrementally on the kept wires, in passes of ``eco_incremental_iterations`` iterations (10), each in a session of its own that starts from the placed change. Each pass also removes the wires of the 184 clock nets that carry the tree's non-default rule: kept, they read as spacing markers against the rails on M1 and M2, 639 of the 776 markers that two iterations left without that removal (runs/eco-04), and the earlier tries without it left 1,478 markers at 60% of the first iteration (runs/eco-01) or stopped on DRT-1231 in the third (runs/eco-03). A pass that fails names the nets of its DRC markers and of any pin without an access point (DRT-1231), and the next pass removes their wires too, up to ``eco_incremental_passes`` (3); if no pass routes clean, every signal net is routed again from the guides, as in the hold ECO. On the signed-off base the first pass stopped in its third iteration on DRT-1231 at the D pin of ``u_core.u_tracker.g_entry[0].address_q[10]_reg``, 1.9 um from a new cell, as in eco-03; the second, with that pin's net added, routed clean in five iterations. The two passes took 83 minutes at 14 threads, against two hours for the route from the guides (runs/eco-02, runs/eco-04). The summary line of a pass that stopped on DRT-1231 reads "0 markers", since the router wrote no DRC report; the stage's log names the stop. The stage holds setup through the change to the start's worst slack on the placement estimate, but that worst slack is the reset max-delay paths' artefact of the scan-free constraints (-100.9 ps), so the target fell to 0 and nothing was resized; once routed and extracted the change missed by 12.1 ps at SS after the route from the guides (runs/eco-02) and by 7.6 ps after the incremental route (runs/eco-04). A second stage, ``flow/scripts/eco_vt.tcl`` (``make eco-vt``, settings in ``flow/settings/eco_vt.tcl``), therefore extracts the routed database and, on every path of the ``clk`` and ``cfg_clk`` groups short of 10 ps at SS, swaps the new cells and the base's combinational cells (clock and hold delay cells aside) to their SLVT twins. A swap keeps footprint and pins, so no wire changes and no cell moves; each swapped cell of the base counts as resized. The stage fails if setup at SS or hold at either corner is then negative. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01).
 
 ``make signoff`` starts the restructuring proof in the background, since it reads only the RTL, and builds the base to GDS. It then starts the reordering revision's layout (``make eco-synth eco-gds``, at ``ECO_THREADS``) in the background while the base goes through the sign-off command and the project's checks, waits for the proof, whose last lines it prints from ``build/proof.log``, and signs off the revision (``make eco-signoff``) once its layout is done, so that the two levels' records in ``runs/signoff.csv`` are written one after the other. The background layout runs with ``make -o`` on the base's final database and GDS, so that it does not check the base's stages while the foreground brings them up to date; its log is ``build/eco/layout.log``. The command fails if any of its parts fails; a part that fails does not stop the others, except the base's flow, on which every later part rests. ``make release`` then runs the sign-off command with ``--release`` on both levels side by side, each with its own folder under ``build/release/`` so that the sign-off runs' logs stay.
 
-On this 15-core machine a clean checkout takes, along the longest chain: the base to GDS about 4 hours 35 minutes (detailed route 128 minutes at 10 threads, the hold ECO's route 88 at 14), the revision's layout about 2 hours 20 minutes, then the revision's sign-off and checks about an hour and a half, some 8 hours 30 minutes in all (runs/route-06, runs/eco-02). The base's sign-off, checks and views and the proof lie beside the revision's layout and add nothing to that chain.
+On this 15-core machine a clean checkout takes, along the longest chain: the base to GDS about 4 hours 35 minutes (detailed route 128 minutes at 10 threads, the hold ECO's route 88 at 14), the revision's layout about 1 hour 35 minutes (two incremental route passes of about 40 minutes each; the route from the guides had made it 2 hours 20 minutes), then the revision's sign-off and checks about an hour and a half, some 7 hours 40 minutes in all (runs/route-06, runs/eco-04). The base's sign-off, checks and views and the proof lie beside the revision's layout and add nothing to that chain.
 
 Settings by stage
 -----------------

@@ -112,4 +112,4 @@ Paths through the SRAM macros are estimates at both corners. The kit gives the m
 Revisions
 ---------
 
-The reordering revision differs from the base only inside the window's hold match: a miss holds only the later records of its own group (the same bank and set, and equal identifier bits 12:9) instead of every later record of its set. Its ports, pins, outline, supply grid, clock tree and budgets are those of the base, and its views are built the same way. Every signal net of the revision was routed again, and 41 cells (5 of the change, 36 of the base's window logic) are SLVT where the base has LVT, so its timing differs slightly: setup +15.3 ps at SS against +15.8, hold +9.1 ps at FF against +9.3, and ``cfg_clk`` 7.7 ps after ``clk`` at SS against 9.7 (runs/eco-02). The order of records at ``xlt_*`` is the only difference seen at the boundary. Records of one set with different bits 12:9 can leave in a different order than in the base, as the interface page states.
+The reordering revision differs from the base only inside the window's hold match: a miss holds only the later records of its own group (the same bank and set, and equal identifier bits 12:9) instead of every later record of its set. Its ports, pins, outline, supply grid, clock tree and budgets are those of the base, and its views are built the same way. The revision keeps the base's wires except those of the change's nets, of the 184 clock nets with a non-default rule and of one net that the router named, which were routed again, and 39 cells (5 of the change, 34 of the base's window logic) are SLVT where the base has LVT, so its timing differs slightly: setup +18.2 ps at SS against +15.8, hold +9.0 ps at FF against +9.3, and ``cfg_clk`` 9.0 ps after ``clk`` at SS against 9.7 (runs/eco-04). Its views' least port margins are 42.9 ps of setup on ``xlt_ready`` at SS and 9.7 ps of hold on ``axi_wdata[1]`` at FF. The order of records at ``xlt_*`` is the only difference seen at the boundary. Records of one set with different bits 12:9 can leave in a different order than in the base, as the interface page states.

@@ -2,7 +2,7 @@
 ECO_DIR ?= build/eco/flow
 ECO_START ?= $(FLOW_DIR)/6_final.odb
 ECO_START_SPEF ?= $(FLOW_DIR)/6_final.spef
-# the revision's route from the guides was made at 14 threads (runs/eco-02); the router repeats exactly only at a fixed count
+# the revision's incremental route was made at 14 threads (runs/eco-04); the router repeats exactly only at a fixed count
 ECO_THREADS ?= 14
 ECO_LOG_DIR := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports

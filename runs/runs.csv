@@ -31,3 +31,4 @@ eco-02,reordering ECO routed on the signed-off base (150 cells added; full rerou
 release-01,signoff run --release on both revisions: SIGNOFF PASS at mrigal_slc and mrigal_slc_eco,,,,,,,,runs/release-01.rst
 eco-03,revision patch rewritten for Icarus (four-state check passes; layout unchanged); make signoff as one invocation on the release build: SIGNOFF PASS at mrigal_slc and mrigal_slc_eco with every project check and the proof (30f10f4); incremental route of the change run to its end stops on DRT-1231,+15.3 (sign-off),0,+9.1 (sign-off FF; both modes),0,0 (deck pass),9044 (sign-off cell area),57,runs/eco-03.rst
 release-02,make release at 30f10f4: SIGNOFF PASS at mrigal_slc and mrigal_slc_eco under the release bars (record 23 of 23 each),,,,,,,,runs/release-02.rst
+eco-04,revision change routed incrementally on the kept wires in two passes (clock nets with a non-default rule and one DRT-1231 net routed again; 83 min against 120) then 39 Vt swaps; SIGNOFF PASS at mrigal_slc_eco with every project check (76983b4); release bars pass,+18.2 (sign-off),0,+9.0 (sign-off FF; both modes),0,0 (deck pass),9044 (sign-off cell area),57,runs/eco-04.rst

@@ -33,11 +33,11 @@ mrigal_slc_eco,core_area_um2,31046.1
 mrigal_slc_eco,die_area_um2,33148
 mrigal_slc_eco,excepted_endpoints,4
 mrigal_slc_eco,exceptions,8
-mrigal_slc_eco,hold_slack_ns,0.009082
+mrigal_slc_eco,hold_slack_ns,0.008989
 mrigal_slc_eco,max_delays_ns,0.555
 mrigal_slc_eco,period_ns,1.111
-mrigal_slc_eco,power_mw,97.4447
-mrigal_slc_eco,setup_slack_ns,0.015281
+mrigal_slc_eco,power_mw,97.4451
+mrigal_slc_eco,setup_slack_ns,0.01819
 mrigal_slc_eco,synth_cells,48051
 mrigal_slc_eco,timed_endpoints,45324
-mrigal_slc_eco,wire_length_um,571573
+mrigal_slc_eco,wire_length_um,571614

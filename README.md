@@ -10,49 +10,48 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-Release 1.0 is commit 30f10f4. Its RTL, the revision's patches, constraints, layout flow and sign-off configuration are those that gave the figures below, and one `make signoff` at that commit signed off both revisions on their build (runs/eco-03). Later commits change only documents and run records. Both revisions are signed off at 900 MHz, and `make release` at that commit passed the release bars on each (runs/release-02). Commit 06ffbaf was named release 1.0 before the revision's four-state check could run; 30f10f4 takes its place with the same layouts.
+Release 1.1 is commit 76983b4. Its RTL, the revision's patches, constraints, layout flow and sign-off configuration are those that gave the figures below; later commits change only documents, run records and a comment. Both revisions are signed off at 900 MHz. Release 1.1 differs from release 1.0 (commit 30f10f4, runs/eco-03 and runs/release-02) only in how the reordering revision is routed: incrementally on the base's wires, where 1.0 routed every signal net again from the guides.
 
-- The base revision (`mrigal_slc`): laid out by two invocations of `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder (runs/route-06, runs/signoff-06). No input of its stages has changed since, so its layout is the one that release 1.0 builds.
-- The reordering revision (`mrigal_slc_eco`): laid out by the layout ECO on the signed-off routed base (150 cells added, every signal net routed again from its guides), its setup mended by 41 Vt swaps on the routed database (runs/eco-02, commit 18448aa, whose layout stages release 1.0 keeps). The patch of its hold match was then rewritten so that Icarus Verilog elaborates it (commit da65b68); the layout stage does not read the patch, and the sign-off's equivalence checks show the routed netlist equal to the rewritten RTL (runs/eco-03).
-- `make signoff` at commit 30f10f4 ran as one command on that build, every layout stage being current: SIGNOFF PASS at `mrigal_slc` and `mrigal_slc_eco`, and every project check of both (flow, Vt, clock, scan shift, four-state, views, the revision's cell count) and the restructuring proof passed, in 2 hours 26 minutes (runs/eco-03).
+- The base revision (`mrigal_slc`): laid out by two invocations of `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder (runs/route-06, runs/signoff-06). No input of its stages has changed since, so its layout is the one that release 1.1 builds. `make signoff` at commit 30f10f4 signed it off again with the same figures, every project check and the restructuring proof passing (runs/eco-03), and `signoff run --release` passed on it (runs/release-02).
+- The reordering revision (`mrigal_slc_eco`): laid out by the layout ECO on the signed-off routed base at commit 76983b4 (`make eco-gds`, runs/eco-04): 150 cells added, the change routed incrementally in two passes (its own nets, the 184 clock nets with a non-default rule and one net that the router named in DRT-1231 routed again, every other wire kept), then 39 Vt swaps on the routed database. `make eco-signoff` gave SIGNOFF PASS with every project check of the revision passing, and `signoff run --release` passed on it (runs/eco-04).
 
 RTL is frozen, with the outline that the specification's floorplan section derives, and the replacement state's restructuring is proved equal to the reference.
 
 Closed: every check of the sign-off command on both revisions, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the frozen check of the revision against the base, the bench on RTL and on both netlists, mutants and coverage; the project's flow, Vt, clock, scan shift, four-state and views checks on both, the restructuring proof, and the ECO cell count.
 
 Open:
-- `make signoff` has not run from a clean checkout with an empty build folder to its end as one invocation. On this 15-core machine its longest chain is about 8 hours 30 minutes: the base to GDS about 4 hours 35 minutes (three quarters of it the detailed route and the hold ECO's full route), the revision's layout about 2 hours 20 minutes (its full route two hours), and the revision's sign-off and checks about an hour and a half. That is more than a working session here allows, so the layouts were built in parts with the same stamps: the base by two invocations of `make signoff` in one folder (stopped once at the hold ECO and started again at 14 threads, the count now pinned for that stage), the revision by `make eco-gds`, and then one `make signoff` on the finished build. An incremental detailed route, which would shorten both later routes, was tried three times on this block: each left hundreds to thousands of markers around the kept wires, and the two runs that went past their first iteration stopped on DRT-1231, a pin with no access point that the change did not touch (runs/route-05, runs/eco-01, runs/eco-03).
-- The layout ECO holds setup through the change to the start's worst slack, which on the signed-off base is the flow's reset max-delay artefact, so it repairs nothing; the Vt stage after the route makes up for it (runs/eco-02). The rule is left as it is, since changing it would change the signed-off revision.
-- The revision's bench runs take 49 s in all; the sign-off notes that over 40 s slows its gate-level runs and mutants. This is a note of the command, not a bar.
+- `make signoff` has not run from a clean checkout with an empty build folder to its end as one invocation. On this 15-core machine its longest chain is about 7 hours 40 minutes: the base to GDS about 4 hours 35 minutes (three quarters of it the detailed route and the hold ECO's route of every net from the guides), the revision's layout about 1 hour 35 minutes, and the revision's sign-off and checks about an hour and a half. That is more than a working session here allows, so the layouts were built in parts with the same stamps: the base by two invocations of `make signoff` in one folder (runs/route-06), the revision by `make eco-gds`, each signed off by the recipe's own commands (runs/eco-03, runs/eco-04). The hold ECO of the base still routes every signal net again (88 minutes); the incremental passes that now route the revision (83 minutes against two hours, runs/eco-04) have not been tried there.
+- The layout ECO holds setup through the change to the start's worst slack, which on the signed-off base is the flow's reset max-delay artefact, so it repairs nothing; the Vt stage after the route makes up for it (runs/eco-02, runs/eco-04).
+- The revision's bench runs take 45 s in all; the sign-off notes that over 40 s slows its gate-level runs and mutants. This is a note of the command, not a bar.
 
 ## Targets and results
 
-The layouts are those of runs/route-06 (the base, from a clean checkout of commit 6ca9cc0) and runs/eco-02 (the revision, commit 18448aa). `make signoff` at commit 30f10f4 measured both again (runs/eco-03), and runs/signoff.csv holds the figures that its two sign-off runs recorded: each equals the earlier runs' figure except the revision's synthesised cell count, which the rewritten patch changed. Rows that name only the earlier runs give figures read from those runs' reports.
+The layouts are those of runs/route-06 (the base, from a clean checkout of commit 6ca9cc0) and runs/eco-04 (the revision, commit 76983b4). runs/signoff.csv holds the figures that the base's sign-off recorded in `make signoff` at commit 30f10f4 (runs/eco-03, equal to signoff-06's) and that the revision's recorded in `make eco-signoff` at commit 76983b4 (runs/eco-04). Rows that name only earlier runs give figures read from those runs' reports.
 
 | Target | Specification | Base | Reordering revision | Run |
 |---|---|---|---|---|
-| Hit throughput | 100% | 100% | 100% | signoff-06; eco-02 (bench, workload run) |
+| Hit throughput | 100% | 100% | 100% | signoff-06; eco-04 (bench, workload run) |
 | Hit latency | at most 7 cycles | 6 cycles | 6 cycles | same |
 | Bench | every run passes | 12 of 12 on RTL, synthesised and final netlists | 12 of 12 on RTL, synthesised and final netlists | same |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | same |
 | Coverage | 90% lines and branches | 100% lines, 98.2% branches | 100% lines, 98.2% branches | same |
 | Planned size | about 48,000 cells | 47,840 logic cells, 61,560 placed (`cells` in the limits is a ceiling of 96,000) | 48,051 synthesised | signoff-06, flow check; eco-03 |
-| Outline | die at most 33,148 um2, 2:1 | die 257.48 x 128.74 um (33,148 um2), core 249.43 x 124.47 um | unchanged (frozen check) | flow check; eco-02 |
+| Outline | die at most 33,148 um2, 2:1 | die 257.48 x 128.74 um (33,148 um2), core 249.43 x 124.47 um | unchanged (frozen check) | flow check; eco-04 |
 | Utilisation | 52% at RTL freeze | 52.0% before repair, 57.0% after | 52.0% before repair (the base's placement, which the revision keeps), 57.1% after | flow check |
-| Setup at SS, 5% OCV, 35 ps | met | +15.8 ps (TT +150.3, FF +206.1); shift +5.98 ns | +15.3 ps (TT +141.4, FF +195.4); shift +5.98 ns | signoff-06; eco-02 |
-| Hold, 8 ps | met in both modes | +9.3 ps at FF, +14.4 at SS, in `func` and `shift` | +9.1 ps at FF, +12.5 at SS, in `func` and `shift` | same |
-| Slew, capacitance | 320 ps | met (clock slew 40.9 ps) | met (clock slew 44.2 ps) | same |
+| Setup at SS, 5% OCV, 35 ps | met | +15.8 ps (TT +150.3, FF +206.1); shift +5.98 ns | +18.2 ps (TT +150.7, FF +206.1); shift +5.98 ns | signoff-06; eco-04 |
+| Hold, 8 ps | met in both modes | +9.3 ps at FF, +14.4 at SS, in `func` and `shift` | +9.0 ps at FF, +12.3 at SS, in `func` and `shift` | same |
+| Slew, capacitance | 320 ps | met (clock slew 40.9 ps) | met (clock slew 51.9 ps, limit 60) | same |
 | Static IR drop | 2% per rail | VDD 1.13%, VSS 1.16% | VDD 1.13%, VSS 1.16% | same |
 | Power | estimated at 31.2 mW in the macros and about 25 mW of logic | 97.3 mW at TT on the workload, 82.4 mW of it in the macros: the sign-off adds the specification's 1.4 and 2.2 mW a macro to the SRAM model's own power (about 2.6 mW each), so macro power is counted about twice and the IR figures are pessimistic | 97.4 mW, counted the same way | same |
-| Signal routing | M1 to M7 | 0 violations, routing check, deck and LVS pass | 0 violations, routing check, deck and LVS pass | route-06, signoff-06; eco-02 |
-| Clock skew and insertion | `cfg_clk` within 20 ps of `clk` | `clk` 386.3 ps mean at SS (spread 50.5 ps), `cfg_clk` 395.9 ps: 9.7 ps apart (0.6 ps at FF) | `clk` 387.4 ps mean at SS (spread 51.6 ps), `cfg_clk` 395.0 ps: 7.7 ps apart (-0.4 ps at FF) | clock check |
-| Vt mix | SLVT at most 25% | 0.6% SLVT, 99.2% LVT | 0.7% SLVT (432 of 61,710 cells), 99.2% LVT | Vt check |
+| Signal routing | M1 to M7 | 0 violations, routing check, deck and LVS pass | 0 violations, routing check, deck and LVS pass | route-06, signoff-06; eco-04 |
+| Clock skew and insertion | `cfg_clk` within 20 ps of `clk` | `clk` 386.3 ps mean at SS (spread 50.5 ps), `cfg_clk` 395.9 ps: 9.7 ps apart (0.6 ps at FF) | `clk` 386.9 ps mean at SS (spread 50.2 ps), `cfg_clk` 395.9 ps: 9.0 ps apart (0.3 ps at FF) | clock check |
+| Vt mix | SLVT at most 25% | 0.6% SLVT, 99.2% LVT | 0.7% SLVT (430 of 61,710 cells), 99.2% LVT | Vt check |
 | Scan | 16 chains, no chain across clocks | 16 chains of 245 to 676 flops, shift simulation through every chain | 16 chains of 245 to 680 flops (the four new flops in chain 9), shift simulation through every chain | scan check |
-| Four-state | no X after reset | pass, 17 outputs known in each of 400 cycles after reset | pass, the same, on the patched RTL | `make xcheck`, `make eco-xcheck`; eco-03 |
+| Four-state | no X after reset | pass, 17 outputs known in each of 400 cycles after reset | pass, the same, on the patched RTL | `make xcheck`, `make eco-xcheck`; eco-03, eco-04 |
 | Restructuring proof | equal to the reference | equal, by induction | the change does not touch the replacement state, and the revision's netlist is equal to its patched RTL (the sign-off's equivalence checks) | `make proof`; eco-03 |
-| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built; every port within its budget, least margin 40.9 ps on `xlt_ready` at SS (setup) and 9.8 ps on `axi_wdata[1]` at FF (hold) | built by `make eco-views`; every port within its budget, least margin 33.0 ps on `xlt_ready` at SS (setup) and 10.0 ps on `axi_wdata[1]` at FF (hold) | signoff-06; eco-02 |
-| ECO size | at most 400 cells added or moved | | 150 added, 36 resized (Vt swaps), 0 moved, 0 removed: 186 changed; the four new flops on an existing clock leaf, no clock cell added | eco-02 (cell count and frozen check) |
-| Release | `signoff run --release` passes | pass | pass | release-02 (`make release` at 30f10f4) |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built; every port within its budget, least margin 40.9 ps on `xlt_ready` at SS (setup) and 9.8 ps on `axi_wdata[1]` at FF (hold) | built by `make eco-views`; every port within its budget, least margin 42.9 ps on `xlt_ready` at SS (setup) and 9.7 ps on `axi_wdata[1]` at FF (hold) | signoff-06; eco-04 |
+| ECO size | at most 400 cells added or moved | | 150 added, 34 resized (Vt swaps), 0 moved, 0 removed: 184 changed; the four new flops on an existing clock leaf, no clock cell added | eco-04 (cell count and frozen check) |
+| Release | `signoff run --release` passes | pass | pass | release-02 (`make release` at 30f10f4); eco-04 (the revision at 76983b4) |
 
 ## Tools
 
