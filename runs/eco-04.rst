@@ -119,3 +119,15 @@ Release bars
 ------------
 
 ``signoff run signoff/mrigal_slc_eco.toml --release --out build/release/mrigal_slc_eco``, started beside the recording sign-off above, passed (``SIGNOFF PASS mrigal_slc_eco: 30 passed``, ``record 23 of 23 items passed``). Its record item compared with the row of eco-03 (``0.01819, recorded as 0.015281 (within 0.0222)``), since the new row was written only near its end, so the release run was repeated with the new row in place:
+
+``signoff run signoff/mrigal_slc_eco.toml --release --out build/release/mrigal_slc_eco_2`` at commit 76983b4 with runs/signoff.csv of this run, 67 minutes::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS mrigal_slc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+(``0.01819, recorded as 0.01819``; ``0.008989, recorded as 0.008989``). The base's release run of release-02 stands, since nothing of the base changed.
+
+Not done here
+-------------
+
+The base's hold ECO still routes every signal net again from its guides (88 minutes in route-06). A trial of the same passes on it, outside the flow and at 6 threads beside the release run: the hold ECO's repair on the base's post-route database changed 157 cells (311 nets); with those nets' wires and the 184 clock nets' wires removed, the router's first iteration left 1,471 markers, one of them on M1. The trial was stopped in its second iteration, before the stop of this session, so whether it converges is not known. Routing the base this way would change the base's layout, and both levels would need signing off again.

@@ -13,14 +13,14 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 Release 1.1 is commit 76983b4. Its RTL, the revision's patches, constraints, layout flow and sign-off configuration are those that gave the figures below; later commits change only documents, run records and a comment. Both revisions are signed off at 900 MHz. Release 1.1 differs from release 1.0 (commit 30f10f4, runs/eco-03 and runs/release-02) only in how the reordering revision is routed: incrementally on the base's wires, where 1.0 routed every signal net again from the guides.
 
 - The base revision (`mrigal_slc`): laid out by two invocations of `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder (runs/route-06, runs/signoff-06). No input of its stages has changed since, so its layout is the one that release 1.1 builds. `make signoff` at commit 30f10f4 signed it off again with the same figures, every project check and the restructuring proof passing (runs/eco-03), and `signoff run --release` passed on it (runs/release-02).
-- The reordering revision (`mrigal_slc_eco`): laid out by the layout ECO on the signed-off routed base at commit 76983b4 (`make eco-gds`, runs/eco-04): 150 cells added, the change routed incrementally in two passes (its own nets, the 184 clock nets with a non-default rule and one net that the router named in DRT-1231 routed again, every other wire kept), then 39 Vt swaps on the routed database. `make eco-signoff` gave SIGNOFF PASS with every project check of the revision passing, and `signoff run --release` passed on it (runs/eco-04).
+- The reordering revision (`mrigal_slc_eco`): laid out by the layout ECO on the signed-off routed base at commit 76983b4 (`make eco-gds`, runs/eco-04): 150 cells added, the change routed incrementally in two passes (its own nets, the 184 clock nets with a non-default rule and one net that the router named in DRT-1231 routed again, every other wire kept), then 39 Vt swaps on the routed database. `make eco-signoff` gave SIGNOFF PASS with every project check of the revision passing, and `signoff run --release` passed on it with that record in place (runs/eco-04).
 
 RTL is frozen, with the outline that the specification's floorplan section derives, and the replacement state's restructuring is proved equal to the reference.
 
 Closed: every check of the sign-off command on both revisions, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the frozen check of the revision against the base, the bench on RTL and on both netlists, mutants and coverage; the project's flow, Vt, clock, scan shift, four-state and views checks on both, the restructuring proof, and the ECO cell count.
 
 Open:
-- `make signoff` has not run from a clean checkout with an empty build folder to its end as one invocation. On this 15-core machine its longest chain is about 7 hours 40 minutes: the base to GDS about 4 hours 35 minutes (three quarters of it the detailed route and the hold ECO's route of every net from the guides), the revision's layout about 1 hour 35 minutes, and the revision's sign-off and checks about an hour and a half. That is more than a working session here allows, so the layouts were built in parts with the same stamps: the base by two invocations of `make signoff` in one folder (runs/route-06), the revision by `make eco-gds`, each signed off by the recipe's own commands (runs/eco-03, runs/eco-04). The hold ECO of the base still routes every signal net again (88 minutes); the incremental passes that now route the revision (83 minutes against two hours, runs/eco-04) have not been tried there.
+- `make signoff` has not run from a clean checkout with an empty build folder to its end as one invocation. On this 15-core machine its longest chain is about 7 hours 40 minutes: the base to GDS about 4 hours 35 minutes (three quarters of it the detailed route and the hold ECO's route of every net from the guides), the revision's layout about 1 hour 35 minutes, and the revision's sign-off and checks about an hour and a half. That is more than a working session here allows, so the layouts were built in parts with the same stamps: the base by two invocations of `make signoff` in one folder (runs/route-06), the revision by `make eco-gds`, each signed off by the recipe's own commands (runs/eco-03, runs/eco-04). The hold ECO of the base still routes every signal net again (88 minutes); the incremental passes that now route the revision (83 minutes against two hours, runs/eco-04) were only begun there, in a trial outside the flow that was stopped in its second iteration (runs/eco-04).
 - The layout ECO holds setup through the change to the start's worst slack, which on the signed-off base is the flow's reset max-delay artefact, so it repairs nothing; the Vt stage after the route makes up for it (runs/eco-02, runs/eco-04).
 - The revision's bench runs take 45 s in all; the sign-off notes that over 40 s slows its gate-level runs and mutants. This is a note of the command, not a bar.
 
