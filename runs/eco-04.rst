@@ -130,4 +130,4 @@ Release bars
 Not done here
 -------------
 
-The base's hold ECO still routes every signal net again from its guides (88 minutes in route-06). A trial of the same passes on it, outside the flow and at 6 threads beside the release run: the hold ECO's repair on the base's post-route database changed 157 cells (311 nets); with those nets' wires and the 184 clock nets' wires removed, the router's first iteration left 1,471 markers, one of them on M1. The trial was stopped in its second iteration, before the stop of this session, so whether it converges is not known. Routing the base this way would change the base's layout, and both levels would need signing off again.
+The base's hold ECO still routes every signal net again from its guides (88 minutes in route-06). A trial of the same passes on it, outside the flow and at 6 threads beside the release run: the hold ECO's repair on the base's post-route database changed 157 cells (311 nets); with those nets' wires and the 184 clock nets' wires removed, the router's first iteration left 1,471 markers, one of them on M1. The trial was stopped at 80% of its second iteration (512 markers at that point), before the stop of this session, so whether it converges is not known. Routing the base this way would change the base's layout, and both levels would need signing off again.
