@@ -69,9 +69,12 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # rst_n is asynchronous to clk, so the path into the first synchroniser stage is only bounded in length
 set_max_delay 555 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells *u_main_reset_sync*stage1*]
 # rst_n has no hold relation to clk, and the synchroniser absorbs a late or early edge. In shift mode the tester
-# drives it from the mean arrival of clk, so the flow repairs that hold in the same database.
+# drives it from the mean arrival of clk, so the flow times that hold in the same database. The late edge is
+# launched from a virtual clock without latency, as in functional mode: given on clk with -add_delay, it took the
+# reference pin of the early edge and read 416 ps of clock latency against the max-delay bound.
 if {[info exists ::flow_scan_free] && $::flow_scan_free} {
-  set_input_delay -clock clk -max 0 [get_ports rst_n]
+  create_clock -name rst_n_async -period 1111 -waveform {0 555.5}
+  set_input_delay -clock rst_n_async -max 0 [get_ports rst_n]
   set_input_delay {*}$outside -min 0 -add_delay [get_ports rst_n]
 } else {
   set_input_delay -clock clk 0 [get_ports rst_n]
@@ -96,9 +99,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 # cfg_clk: reset
 # cfg_rst_n is asynchronous to cfg_clk, so the path into the first synchroniser stage is only bounded in length
 set_max_delay 555 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_cells *u_cfg_reset_sync*stage1*]
-# cfg_rst_n has no hold relation to cfg_clk; in shift mode the flow repairs it as for rst_n
+# cfg_rst_n has no hold relation to cfg_clk; in shift mode the flow times it as for rst_n
 if {[info exists ::flow_scan_free] && $::flow_scan_free} {
-  set_input_delay -clock cfg_clk -max 0 [get_ports cfg_rst_n]
+  create_clock -name cfg_rst_n_async -period 2222 -waveform {0 1111}
+  set_input_delay -clock cfg_rst_n_async -max 0 [get_ports cfg_rst_n]
   set_input_delay {*}$outside -min 0 -add_delay [get_ports cfg_rst_n]
 } else {
   set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
