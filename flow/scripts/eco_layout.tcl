@@ -1,95 +1,8 @@
-proc drc_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set file [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  return $count
-}
-
-# The incremental route runs in a session of its own, started below, because the router has crashed in an
-# incremental reroute of this block before (run route-04). The calling session then still holds the placed
-# change for the next pass or the full route. Each pass starts from the placed change and first removes the
-# wires of the nets that the earlier passes named (ECO_REROUTE_NETS, one database name a line).
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "incremental"} {
-  source flow/scripts/load.tcl
-  source flow/settings/eco.tcl
-  read_db $::env(FLOW_INPUT)
-  set block [ord::get_db_block]
-  set file [open $::env(ECO_REROUTE_NETS)]
-  set names [split [string trim [read $file]] \n]
-  close $file
-  set removed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      puts "eco_layout: no signal net $name to route again"
-      exit 1
-    }
-    if {[set wire [$net getWire]] ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  puts "eco_layout: wires of $removed of [llength $names] named nets removed"
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter $eco_incremental_iterations -verbose 1
-  check_antennas -report_file $reports/eco_layout_antenna.txt
-  if {[drc_markers $::env(ECO_DRC_REPORT)] || [ant::antenna_violation_count]} {
-    exit 1
-  }
-  filler_placement $filler_cells
-  check_placement -verbose
-  global_connect
-  write_db $::env(FLOW_OUTPUT)
-  exit
-}
-
-# signal nets named by the router in a failed pass: the sources of its DRC markers, and the nets of pins
-# without an access point (DRT-1231)
-proc failed_pass_nets {drc_report route_log} {
-  set names {}
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach {- list} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} [read $file]] {
-      foreach source [regexp -all -inline {\S+} $list] {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          lappend names $name
-        }
-      }
-    }
-    close $file
-  }
-  set file [open $route_log]
-  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
-    set iterm NULL
-    if {[regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name] && [set inst [$::block findInst $inst_name]] ne "NULL"} {
-      set iterm [$inst findITerm $pin_name]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco_layout: no net on the pin $pin that the router named"
-    }
-    lappend names [[$iterm getNet] getName]
-  }
-  close $file
-  set nets {}
-  foreach name [lsort -unique $names] {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco_layout: no net $name that the router named"
-    }
-    if {![$net isSpecial]} {
-      lappend nets $name
-    }
-  }
-  return $nets
-}
-
 set corners {ss ff}
 source flow/scripts/load.tcl
 source flow/settings/hold.tcl
 source flow/settings/eco.tcl
+source flow/scripts/route_passes.tcl
 read_db $::env(FLOW_INPUT)
 set ::flow_scan_free 1
 set ::clock_tree_built 1
@@ -649,64 +562,27 @@ if {!$detailed} {
   set placed ${output_root}_placed.odb
   write_db $placed
   set drc_report $reports/eco_layout_drc.rpt
-  file delete $drc_report $::env(FLOW_OUTPUT)
-  set ::env(ECO_STEP) incremental
-  set ::env(ECO_DRC_REPORT) $drc_report
-  set ::env(ECO_REROUTE_NETS) ${output_root}_reroute.txt
 
   # Kept wires of clock nets with a non-default rule read as spacing markers against the rails on M1 and M2
-  # (639 of the 776 markers left after two iterations, runs/eco-04), so the first pass routes them again too.
-  # A pass that fails names more nets (failed_pass_nets), and the next pass routes those again as well.
-  set reroute [lsort [lmap net [$block getNets] {
-    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
-    $net getName
-  }]]
-  set failed 1
-  set passes 0
-  set message "not tried (eco_incremental_passes 0)"
-  while {$failed && $passes < $eco_incremental_passes} {
-    incr passes
-    set file [open $::env(ECO_REROUTE_NETS) w]
-    puts $file [join $reroute \n]
-    close $file
-    set route_log $reports/eco_layout_incremental_$passes.log
-    file delete $drc_report
-    set failed [catch {exec env FLOW_INPUT=$placed openroad -no_init -threads [ord::thread_count] -exit \
-      [info script] > $route_log 2>@1} message]
-    if {!$failed} break
-    set named [failed_pass_nets $drc_report $route_log]
-    set more [lmap name $named {
-      if {$name in $reroute} continue
-      set name
-    }]
-    set markers [drc_markers $drc_report]
-    puts "eco_layout: incremental pass $passes left $markers markers and named [llength $more] nets more"
-    lappend summary "incremental pass $passes with [llength $reroute] nets routed again: $markers markers,\
-      [llength $more] nets more"
-    if {![llength $more]} break
-    set reroute [lsort [concat $reroute $more]]
-  }
-  unset ::env(ECO_STEP)
-  set markers [drc_markers $drc_report]
-  if {!$failed && [file exists $::env(FLOW_OUTPUT)]} {
+  # (639 of the 776 markers left after two iterations, runs/eco-04), so every pass routes them again too.
+  lassign [route_in_passes $placed $::env(FLOW_OUTPUT) [ndr_nets] $eco_incremental_iterations \
+    $eco_incremental_passes $reports ${output_root}_incremental] outcome passes reroute lines
+  lappend summary {*}[lmap line $lines {string cat "incremental " $line}]
+  if {$outcome eq "clean"} {
     set route_path "incremental in $passes passes, [llength $reroute] nets routed again besides the change's"
+    set markers 0
     set antenna_violations 0
   } else {
-    if {$passes == 0} {
-      set cause "was not tried"
-    } else {
-      set cause "failed in $passes passes ([lindex [split $message \n] 0])"
-    }
-    puts "eco_layout: the incremental route $cause, so every signal net is routed again from its guides"
-    set route_path "from guides, after the incremental route $cause"
+    puts "eco_layout: the incremental route failed in $passes passes, so every signal net is routed again from its guides"
+    set route_path "from guides, after the incremental route failed in $passes passes"
     foreach net [$block getNets] {
       if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    file delete $drc_report
+    file delete $drc_report $::env(FLOW_OUTPUT)
     detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iteration -verbose 1
-    set markers [drc_markers $drc_report]
+    set markers [drc_marker_count $drc_report]
     check_antennas -report_file $reports/eco_layout_antenna.txt
     set antenna_violations [ant::antenna_violation_count]
     filler_placement $filler_cells
