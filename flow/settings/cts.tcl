@@ -16,3 +16,6 @@ set balance_tolerance 10.0
 # Setup fell by about 85 ps from the placement estimate to global-route parasitics (runs/route-01), and
 # global route cannot repair it, so the tree stage repairs to a margin.
 set cts_setup_margin 40.0
+# scan restitch after the tree
+set restitch_column_width 20.0
+set restitch_corner ff
