@@ -10,7 +10,7 @@ VIEWS_LOG_DIR := $(VIEWS_DIR)/logs
 VIEW := $(VIEWS_DIR)/$(VIEWS_NAME)
 VIEWS_LOAD := $(ROUTE_SETTINGS) flow/scripts/load.tcl
 
-VIEWS := $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW).spef $(VIEW).sdc $(VIEW)_arrival.txt \
+VIEWS := $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW).spef $(VIEW).sdc $(VIEW)_arrival.txt $(VIEW)_spares.txt \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEW)_$(corner).lib $(VIEW)_$(corner)_min.lib $(VIEW)_$(corner).spef)
 
 .PHONY: views views-check
@@ -35,6 +35,10 @@ $(VIEW).v: $(VIEWS_FLOW)/6_final.odb
 
 $(VIEW).lef: $(VIEWS_FLOW)/6_final.odb flow/scripts/views_lef.tcl $(VIEWS_LOAD)
 	$(call views_run,lef,FLOW_INPUT=$< VIEWS_OUTPUT=$@ $(VIEWS_OPENROAD) flow/scripts/views_lef.tcl)
+
+# spare cells with their locations, and the clock leaf of each spare flop
+$(VIEW)_spares.txt: $(VIEWS_FLOW)/6_final.odb scripts/spare_list.tcl $(VIEWS_LOAD)
+	$(call views_run,spares,FLOW_INPUT=$< VIEWS_OUTPUT=$@ $(VIEWS_OPENROAD) scripts/spare_list.tcl)
 
 # one extraction, named for each corner
 $(VIEW).spef: $(VIEWS_FLOW)/6_final.odb flow/scripts/views_spef.tcl $(VIEWS_LOAD) | $(LIBS)

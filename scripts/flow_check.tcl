@@ -316,6 +316,161 @@ set density [expr {$free > 0 ? $used / $free : 1.0}]
 result window_density [expr {$density < $window_density}] \
   [format "%.1f%% of %.0f um2 between x %.1f and %.1f um, limit %.0f%%" [expr {100 * $density}] $free $window_west $window_east [expr {100 * $window_density}]]
 
+# spare cells: counts by cluster, placement, ties, open outputs and reach
+set spares {}
+set spare_faults {}
+set clusters {}
+set kind_counts {}
+dict for {kind spec} $spare_kinds {
+  dict set kind_counts $kind 0
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    lappend spare_faults "$name not placed"
+  }
+  set master [$inst getMaster]
+  if {[string match spare_tie_* $name]} {
+    if {![$inst isDoNotTouch]} {
+      lappend spare_faults "$name not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && ($net eq "NULL" || ![$net isDoNotTouch])} {
+        lappend spare_faults "$name output not on a dont_touch net"
+      }
+    }
+    continue
+  }
+  if {![regexp {^spare_c(\d+)_([a-z0-9]+)_\d+$} $name -> cluster kind] || ![dict exists $spare_kinds $kind]} {
+    lappend spare_faults "$name of no kind in the settings"
+    continue
+  }
+  if {[$master getName] ne [lindex [dict get $spare_kinds $kind] 0]} {
+    lappend spare_faults "$name is [$master getName]"
+  }
+  dict incr kind_counts $kind
+  dict incr clusters $cluster.$kind
+  set box [box_microns [$inst getBBox]]
+  lappend spares [list $kind [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
+  set clock_net ""
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getName] eq "CLK"} {
+      set clock_net $net
+    } elseif {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend spare_faults "$name/[$mterm getName] drives [$net getName]"
+      }
+    } elseif {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || \
+        ![string match spare_tie_* [[[$net getFirstOutput] getInst] getName]]} {
+      lappend spare_faults "$name/[$mterm getName] not on a spare tie net"
+    }
+  }
+  # a spare flop is dont_touch once it is on a clock leaf, and free of it before
+  set clocked [expr {$clock_net ne "" && $clock_net ne "NULL"}]
+  if {$kind eq "flop" ? [$inst isDoNotTouch] != $clocked : ![$inst isDoNotTouch]} {
+    lappend spare_faults "$name dont_touch [$inst isDoNotTouch] with clock pin [expr {$clocked ? {connected} : {open}}]"
+  }
+}
+set cluster_ids [lsort -unique -integer [lmap key [dict keys $clusters] {lindex [split $key .] 0}]]
+set cluster_count [llength $cluster_ids]
+dict for {kind spec} $spare_kinds {
+  set per_cluster [lindex $spec 1]
+  if {[dict get $kind_counts $kind] != $cluster_count * $per_cluster} {
+    lappend spare_faults "[dict get $kind_counts $kind] $kind, settings give $per_cluster in each of $cluster_count clusters"
+  }
+}
+if {!$cluster_count} {
+  lappend spare_faults "no spare clusters"
+}
+
+# worst distance from a logic cell to its nearest spare of each kind, over bins of the distance limit
+set bin $spare_distance_limit
+set bins {}
+foreach spare $spares {
+  lassign $spare kind x y
+  dict lappend bins $kind,[expr {int($x / $bin)}],[expr {int($y / $bin)}] [list $x $y]
+}
+set worst {}
+dict for {kind spec} $spare_kinds {
+  dict set worst $kind [list 0.0 ""]
+}
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [box_microns [$inst getBBox]]
+  set x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+  set y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+  set column [expr {int($x / $bin)}]
+  set line [expr {int($y / $bin)}]
+  dict for {kind spec} $spare_kinds {
+    set nearest 1e9
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key $kind,[expr {$column + $dx}],[expr {$line + $dy}]
+        if {[dict exists $bins $key]} {
+          foreach point [dict get $bins $key] {
+            set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+          }
+        }
+      }
+    }
+    # beyond the neighbouring bins the distance is over the limit, and is measured on every spare
+    if {$nearest > $bin} {
+      foreach spare $spares {
+        lassign $spare spare_kind spare_x spare_y
+        if {$spare_kind eq $kind} {
+          set nearest [expr {min($nearest, hypot($spare_x - $x, $spare_y - $y))}]
+        }
+      }
+    }
+    if {$nearest > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $nearest [$inst getName]]
+    }
+  }
+}
+set far {}
+dict for {kind entry} $worst {
+  lassign $entry distance name
+  if {$distance >= 1e9} {
+    lappend far "no $kind"
+  } elseif {$distance > $spare_distance_limit} {
+    lappend far [format "%s %.1f um from %s" $kind $distance $name]
+  }
+}
+
+# spares by region: node band, between the macro rows, open area
+set regions {node_band 0 macro_channels 0 open_area 0}
+foreach spare $spares {
+  lassign $spare kind x y
+  if {$x >= $band_west - $node_band_margin && $x <= $band_east + $node_band_margin} {
+    dict incr regions node_band
+  } elseif {$x < $window_west || $x > $window_east} {
+    dict incr regions macro_channels
+  } else {
+    dict incr regions open_area
+  }
+}
+puts "INFO spares by kind: [join [lmap {kind count} $kind_counts {list $kind $count}] {, }]"
+puts "INFO spares worst distance (um): [join [lmap {kind entry} $worst {
+  expr {[lindex $entry 0] < 1e9 ? [format {%s %.1f} $kind [lindex $entry 0]] : "$kind none"}
+}] {, }]"
+puts "INFO spares by region: node band [dict get $regions node_band], macro channels [dict get $regions macro_channels], open area [dict get $regions open_area]"
+set worst_distance [tcl::mathfunc::max {*}[lmap {kind entry} $worst {lindex $entry 0}]]
+result spares [expr {![llength $spare_faults] && ![llength $far]}] \
+  [format "%d clusters, %d spares, worst distance %s of %.0f um; %s" $cluster_count [llength $spares] \
+    [expr {$worst_distance < 1e9 ? [format "%.1f um" $worst_distance] : "unbounded"}] $spare_distance_limit \
+    [join [lrange [concat $spare_faults $far] 0 3] ", "]]
+
 # scan chains, traced from scan_in through buffers to scan_out
 proc clock_port {net} {
   global clock_of_net
@@ -378,10 +533,16 @@ proc scan_loads {net} {
   return $found
 }
 
+# spare flops stay off the chains until a fix stitches them in
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set chained 0
@@ -423,7 +584,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
 }
 result scan_chains [expr {![llength $chain_faults] && $chained == $scan_flops}] \
-  "16 chains of [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths] flops, $chained of $scan_flops scan flops; [join [lrange $chain_faults 0 3] ", "]"
+  "16 chains of [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths] flops, $chained of $scan_flops scan flops, $spare_flops spare flops left out; [join [lrange $chain_faults 0 3] ", "]"
 
 # routing layers in the flow settings
 result routing_layers [expr {$min_routing_layer eq "M2" && $max_routing_layer eq "M7"}] \

@@ -137,7 +137,9 @@ proc scan_loads {net inversions} {
 }
 
 # chains
-set scan_flops [dict filter $instances script {name instance} {string match SDFH* [dict get $instance master]}]
+# spare flops stay off the chains until a fix stitches them in
+set all_flops [dict filter $instances script {name instance} {string match SDFH* [dict get $instance master]}]
+set scan_flops [dict filter $all_flops script {name instance} {expr {![string match spare_* $name]}}]
 array set chain_of {}
 set failures {}
 set report {}
@@ -186,7 +188,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend report $chain $expected_clock $length [expr {$inversions % 2}]
   }
 }
-set untraced [expr {[dict size $scan_flops] - [array size chain_of]}]
+set untraced [llength [lmap name [dict keys $scan_flops] {
+  if {[info exists chain_of($name)]} continue
+  set name
+}]]
+set spare_flops [llength [lmap name [dict keys $all_flops] {
+  if {![string match spare_* $name] || [info exists chain_of($name)]} continue
+  set name
+}]]
 if {$untraced} {
   lappend failures "$untraced of [dict size $scan_flops] scan flops are on no chain"
 }
@@ -210,4 +219,4 @@ if {[llength $failures]} {
   puts [join [lrange $failures 0 19] \n]
   exit 1
 }
-puts "[dict size $scan_flops] scan flops in $chains chains, netlist $netlist"
+puts "[dict size $scan_flops] scan flops in $chains chains, $spare_flops spare flops left out, netlist $netlist"

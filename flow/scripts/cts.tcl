@@ -86,11 +86,17 @@ foreach entry $macro_clock_pins {
 }
 detailed_placement
 
+# spare flops on the nearest ungated leaf
+source flow/scripts/spare_clocks.tcl
+
 # gated and ungated branches of clk balanced
 source flow/scripts/clock_balance.tcl
 
 # cfg_clk delayed onto the mean arrival of clk
 source flow/scripts/clock_match.tcl
+
+# chains restitched by leaf, now that the leaves are known
+source flow/scripts/scan_restitch.tcl
 
 global_connect
 write_db $::env(FLOW_OUTPUT)

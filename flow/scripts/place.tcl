@@ -33,6 +33,7 @@ global_placement -timing_driven -density $place_density
 source flow/scripts/scan_stitch.tcl
 repair_tie_fanout -separation 1 [join $tie_hi /]
 repair_tie_fanout -separation 1 [join $tie_lo /]
+source flow/scripts/spares.tcl
 
 # port buffers and electrical repair
 # The placer leaves the resizer with the wire estimates of its last timing-driven iteration, so the
