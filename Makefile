@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 YOSYS := yosys
 
 .DELETE_ON_ERROR:
-.PHONY: ir-estimate synth floorplan pdn place cts-tree cts cts-hold grt route route-repair route-eco final gds flow-check vt-check clock-check scan-check xcheck early image proof signoff release ci clean-flow FORCE
+.PHONY: route-pass-test ir-estimate synth floorplan pdn place cts-tree cts cts-hold grt route route-repair route-eco final gds flow-check vt-check clock-check scan-check xcheck early image proof signoff release ci clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -91,13 +91,14 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.inputs
 	$(call run_stage,pdn,FLOW_INPUT=$(FLOW_DIR)/2_floorplan.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/pdn.tcl)
 
 $(FLOW_DIR)/place.inputs: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< $(PLACE_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) $(addprefix flow/scripts/,place.tcl scan_stitch.tcl))
+	$(call stamp,$< $(PLACE_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) $(addprefix flow/scripts/,place.tcl scan_stitch.tcl spares.tcl))
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.inputs
 	$(call run_stage,place,FLOW_INPUT=$(FLOW_DIR)/3_pdn.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/place.tcl)
 
 $(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/4_place.odb FORCE
-	$(call stamp,$< $(CTS_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) $(addprefix flow/scripts/,cts.tcl clock_trunk.tcl clock_balance.tcl clock_match.tcl))
+	$(call stamp,$< $(CTS_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) $(addprefix flow/scripts/,cts.tcl clock_trunk.tcl clock_balance.tcl clock_match.tcl \
+	  scan_restitch.tcl spare_clocks.tcl))
 
 $(FLOW_DIR)/5_1_cts.odb: $(FLOW_DIR)/cts.inputs
 	$(call run_stage,cts,FLOW_INPUT=$(FLOW_DIR)/4_place.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/cts.tcl)
@@ -109,14 +110,15 @@ $(FLOW_DIR)/5_2_cts.odb: $(FLOW_DIR)/cts_repair.inputs
 	$(call run_stage,cts_repair,FLOW_INPUT=$(FLOW_DIR)/5_1_cts.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/cts_repair.tcl)
 
 $(FLOW_DIR)/cts_hold.inputs: $(FLOW_DIR)/5_2_cts.odb FORCE
-	$(call stamp,$< $(HOLD_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/cts_hold.tcl)
+	$(call stamp,$< $(HOLD_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/cts_hold.tcl flow/scripts/hold_repair.tcl)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts_hold.inputs
 	$(call run_stage,cts_hold,FLOW_INPUT=$(FLOW_DIR)/5_2_cts.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/cts_hold.tcl)
 
-# Global route starts from the hold-repaired tree; hold repair is bounded in iterations (runs/route-03).
+# Global route starts from the hold-repaired tree and repairs hold again on its own parasitics.
 $(FLOW_DIR)/grt.inputs: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call stamp,$< $(ROUTE_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/grt.tcl)
+	$(call stamp,$< $(ROUTE_SETTINGS) flow/settings/route_eco.tcl flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/grt.tcl \
+	  flow/scripts/hold_repair.tcl)
 
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/grt.inputs
 	$(call run_stage,grt,FLOW_INPUT=$(FLOW_DIR)/5_cts.odb FLOW_GUIDES=$(FLOW_DIR)/6_grt.guide FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/grt.tcl)
@@ -124,8 +126,13 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/grt.inputs
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/6_grt.odb FORCE
 	$(call stamp,$< $(ROUTE_SETTINGS) flow/scripts/load.tcl flow/scripts/route.tcl)
 
+# Each detailed route runs at a thread count of its own, pinned at the release's, since the router repeats
+# exactly only at a fixed count.
+ROUTE_THREADS ?= 14
+
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.inputs
-	$(call run_stage,route,FLOW_INPUT=$(FLOW_DIR)/6_grt.odb FLOW_GUIDES=$(FLOW_DIR)/6_grt.guide FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/route.tcl)
+	$(call run_stage,route,FLOW_INPUT=$(FLOW_DIR)/6_grt.odb FLOW_GUIDES=$(FLOW_DIR)/6_grt.guide FLOW_OUTPUT=$@ \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/scripts/route.tcl)
 
 $(FLOW_DIR)/route_repair.inputs: $(FLOW_DIR)/6_route.odb FORCE
 	$(call stamp,$< $(ROUTE_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/route_repair.tcl)
@@ -134,14 +141,13 @@ $(FLOW_DIR)/6_route_repair.odb: $(FLOW_DIR)/route_repair.inputs
 	$(call run_stage,route_repair,FLOW_INPUT=$(FLOW_DIR)/6_route.odb FLOW_SPEF=$(FLOW_DIR)/6_route.spef FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/route_repair.tcl)
 
 $(FLOW_DIR)/route_eco.inputs: $(FLOW_DIR)/6_route_repair.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/6_route.spef $(ROUTE_SETTINGS) flow/settings/route_eco.tcl flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/route_eco.tcl flow/scripts/clock_rematch.tcl)
-
-# The hold ECO routes the whole block again; its thread count is pinned apart from the rest, at the count that
-# made the signed-off base (runs/route-06), since the router repeats exactly only at a fixed count.
-ROUTE_ECO_THREADS ?= 14
+	$(call stamp,$< $(FLOW_DIR)/6_route.spef $(ROUTE_SETTINGS) flow/settings/route_eco.tcl flow/scripts/load.tcl $(FLOW_SDC) \
+	  $(addprefix flow/scripts/,route_eco.tcl clock_rematch.tcl hold_repair.tcl route_passes.tcl route_pass.tcl))
 
 $(FLOW_DIR)/6_route_eco.odb: $(FLOW_DIR)/route_eco.inputs
-	$(call run_stage,route_eco,FLOW_INPUT=$(FLOW_DIR)/6_route_repair.odb FLOW_SPEF=$(FLOW_DIR)/6_route.spef FLOW_OUTPUT=$@ openroad -no_init -threads $(ROUTE_ECO_THREADS) -exit flow/scripts/route_eco.tcl)
+	$(call run_stage,route_eco,FLOW_INPUT=$(FLOW_DIR)/6_route_repair.odb FLOW_SPEF=$(FLOW_DIR)/6_route.spef FLOW_OUTPUT=$@ \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/scripts/route_eco.tcl)
+	@cat $(FLOW_REPORTS)/route_eco.txt
 
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/6_route_eco.odb FORCE
 	$(call stamp,$< $(ROUTE_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/final.tcl)
@@ -240,9 +246,13 @@ release:
 	wait $$base || status=1; cat build/release_mrigal_slc.log; \
 	exit $$status
 
+# outcome of a detailed-route pass on recorded cases
+route-pass-test:
+	tclsh tests/route_pass_test.tcl
+
 ci:
 	signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage
-	$(MAKE) xcheck
+	$(MAKE) xcheck route-pass-test
 	$(MAKE) place flow-check early
 
 clean-flow:

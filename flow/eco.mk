@@ -2,8 +2,7 @@
 ECO_DIR ?= build/eco/flow
 ECO_START ?= $(FLOW_DIR)/6_final.odb
 ECO_START_SPEF ?= $(FLOW_DIR)/6_final.spef
-# the revision's incremental route was made at 14 threads (runs/eco-04); the router repeats exactly only at a fixed count
-ECO_THREADS ?= 14
+ECO_THREADS ?= $(ROUTE_THREADS)
 ECO_LOG_DIR := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_OPENROAD := openroad -no_init -threads $(ECO_THREADS) -exit
@@ -34,7 +33,8 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.inputs
 # Both layout targets run the whole ECO script. The placed one stops before detailed routing and times on
 # the placement estimate, so that the change can be judged on an unrouted copy of the base.
 $(ECO_DIR)/layout.inputs: $(ECO_START) FORCE
-	$(call stamp,$< $(wildcard $(ECO_START_SPEF)) $(ECO_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) flow/scripts/eco_layout.tcl)
+	$(call stamp,$< $(wildcard $(ECO_START_SPEF)) $(ECO_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) \
+	  $(addprefix flow/scripts/,eco_layout.tcl route_passes.tcl route_pass.tcl))
 
 $(ECO_DIR)/6_eco_place.odb: $(ECO_DIR)/layout.inputs | $(LIBS)
 	$(call eco_stage,eco_place,FLOW_INPUT=$(ECO_START) FLOW_SPEF=$(wildcard $(ECO_START_SPEF)) FLOW_OUTPUT=$@ \

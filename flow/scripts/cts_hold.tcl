@@ -1,6 +1,7 @@
 set corners {ss ff}
 source flow/scripts/load.tcl
 source flow/settings/hold.tcl
+source flow/scripts/hold_repair.tcl
 read_db $::env(FLOW_INPUT)
 set ::flow_scan_free 1
 source $platform_dir/setRC.tcl
@@ -16,9 +17,15 @@ report_worst_slack -min > $reports/cts_pre_hold.txt
 report_tns -min >> $reports/cts_pre_hold.txt
 
 # hold at both corners, keeping the setup slack
+set endpoints [hold_endpoints $hold_margin]
+set buffers [hold_buffer_count]
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use $hold_delay_cells
+set report [open $reports/cts_hold.txt w]
+puts $report "hold endpoints short of $hold_margin ps: $endpoints before repair,\
+ [hold_endpoints $hold_margin] after; delay cells added [expr {[hold_buffer_count] - $buffers}]"
+close $report
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

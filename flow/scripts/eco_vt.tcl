@@ -132,9 +132,15 @@ proc swappable {inst} {
   return 1
 }
 
+# swaps only where extraction leaves a miss; the layout stage repairs setup through the change to its margin
+set rounds $eco_vt_rounds
+if {min([group_slack clk max ss], [group_slack cfg_clk max ss]) >= 0} {
+  set rounds 0
+  lappend lines "no setup miss at ss on extracted wires, no swaps"
+}
 set swaps {}
 set base_swaps 0
-for {set round 0} {$round < $eco_vt_rounds} {incr round} {
+for {set round 0} {$round < $rounds} {incr round} {
   # the paths of one search are freed by the next, so each group's are read before the next search
   set targets [dict create]
   set failing 0

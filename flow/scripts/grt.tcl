@@ -1,5 +1,8 @@
 set corners {ss ff}
 source flow/scripts/load.tcl
+source flow/settings/hold.tcl
+source flow/settings/route_eco.tcl
+source flow/scripts/hold_repair.tcl
 read_db $::env(FLOW_INPUT)
 set ::flow_scan_free 1
 set ::clock_tree_built 1
@@ -18,16 +21,25 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/grt_pre_repair.txt
 report_worst_slack -min >> $reports/grt_pre_repair.txt
 
-# hold at both corners, rerouting what the repair changes
+# Hold at both corners on global-route parasitics, so that the routed database has few misses left for the
+# hold ECO. The reset inputs get their delay cells here too.
 global_route -start_incremental
-if {$grt_hold_repair && [sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-}
+set report [open $reports/grt_hold.txt w]
+set endpoints [hold_endpoints $grt_hold_margin]
+set buffers [hold_buffer_count]
+unset_dont_use $hold_delay_cells
+reset_delay_cells $report
+repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $route_hold_setup_margin \
+  -max_buffer_percent $grt_hold_buffer_percent
+set_dont_use $hold_delay_cells
+puts $report "hold endpoints short of $grt_hold_margin ps: $endpoints before repair,\
+ [hold_endpoints $grt_hold_margin] after; delay cells added [expr {[hold_buffer_count] - $buffers}]"
+close $report
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt

@@ -4,6 +4,8 @@ set corners {ss ff}
 source flow/scripts/load.tcl
 source flow/settings/hold.tcl
 source flow/settings/route_eco.tcl
+source flow/scripts/hold_repair.tcl
+source flow/scripts/route_passes.tcl
 read_db $::env(FLOW_INPUT)
 set ::flow_scan_free 1
 set ::clock_tree_built 1
@@ -23,17 +25,6 @@ report_worst_slack -min >> $reports/route_eco_before.txt
 report_tns -min >> $reports/route_eco_before.txt
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $reports/route_eco_before.txt
 
-proc hold_slack {pin} {
-  set worst 1e9
-  foreach corner $::corners {
-    set path [find_timing_paths -to $pin -path_delay min -corner $corner]
-    if {[llength $path]} {
-      set worst [expr {min($worst, [get_property [lindex $path 0] slack])}]
-    }
-  }
-  return $worst
-}
-
 # cells before the ECO, without the fillers
 remove_fillers
 set before [dict create]
@@ -47,40 +38,19 @@ source $platform_dir/setRC.tcl
 set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
 set_wire_rc -clock -resistance [lindex $wire_rc_clock 0] -capacitance [lindex $wire_rc_clock 1]
 
-# Reset inputs: in shift mode the tester drives rst_n and cfg_rst_n from the mean clock arrival, and the
-# first synchroniser stage is clocked after it. Hold repair does not buffer these port paths (it stopped on
-# them in every round after the tree), so delay cells go in front of the D pin until the hold has margin.
 set report [open $reports/route_eco.txt w]
+set endpoints [hold_endpoints $route_hold_margin]
+set buffers [hold_buffer_count]
 unset_dont_use $hold_delay_cells
-foreach pin_name $reset_hold_pins {
-  set pin [get_pins $pin_name]
-  if {[llength $pin] != 1} {
-    puts "route_eco: reset pin $pin_name not found"
-    exit 1
-  }
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  set location [$inst getLocation]
-  set count 0
-  while {[set slack [hold_slack $pin]] < $reset_hold_margin} {
-    if {$count == $reset_delay_max} {
-      puts "route_eco: $pin_name hold slack [format %.1f $slack] ps after $count delay cells"
-      exit 1
-    }
-    set net [get_nets -of_objects $pin]
-    set name [string map {. _ / _ [ _ ] _} $pin_name]_hold_delay
-    insert_buffer -buffer_cell $reset_delay_cell -net $net -load_pins $pin -buffer_name $name \
-      -net_name ${name}_net -location [list [ord::dbu_to_microns [lindex $location 0]] \
-      [ord::dbu_to_microns [lindex $location 1]]]
-    incr count
-  }
-  puts $report "$pin_name: $count x $reset_delay_cell, hold slack [format %.1f $slack] ps"
-}
+reset_delay_cells $report
 
-# The remaining hold misses, mostly scan links between leaves. Hold repair checks setup only against the
-# slack that it needs, and then inserts a whole delay cell, so the setup margin is an HB4's delay.
+# The remaining hold misses. Hold repair checks setup only against the slack that it needs, and then inserts a
+# whole delay cell, so the setup margin is an HB4's delay.
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_hold_setup_margin \
   -max_buffer_percent $route_hold_buffer_percent
 set_dont_use $hold_delay_cells
+puts $report "hold endpoints short of $route_hold_margin ps: $endpoints before repair,\
+ [hold_endpoints $route_hold_margin] after; delay cells added [expr {[hold_buffer_count] - $buffers}]"
 
 # only the new cells move
 foreach inst [$block getInsts] {
@@ -95,8 +65,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# new, resized or moved cells
+# new, resized or moved cells, and the wires of their nets
 set changed 0
+set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -104,23 +75,64 @@ foreach inst [$block getInsts] {
   }
   incr changed
   puts $report "changed [$inst getName] [[$inst getMaster] getName]"
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
 }
-puts $report "cells new or changed: $changed"
-close $report
-global_route -end_incremental
-
-# Every net is routed again from its guides. Routed incrementally, the detailed router left 751 spacing
-# markers on M1 and M2 after its first pass and 682 after the second, about 15 minutes each, and then stopped
-# on the SI pin of an untouched flop that had no access point (DRT-1231).
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+puts $report "cells new or changed: $changed, nets routed again: [dict size $changed_nets]"
+dict for {name net} $changed_nets {
+  if {[set wire [$net getWire]] ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
-check_antennas -report_file $reports/route_eco_antenna.txt
+global_route -end_incremental
 
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-write_db $::env(FLOW_OUTPUT)
+# The change is routed on the kept wires, in the passes of the revision's layout stage. A full route from the
+# guides, as every earlier hold ECO ran, is the fallback.
+set output_root [file rootname $::env(FLOW_OUTPUT)]
+if {!$changed} {
+  set route_path "none, no cell changed"
+  filler_placement $filler_cells
+  check_placement -verbose
+  global_connect
+  write_db $::env(FLOW_OUTPUT)
+} else {
+  global_connect
+  set placed ${output_root}_placed.odb
+  write_db $placed
+  lassign [route_in_passes $placed $::env(FLOW_OUTPUT) [ndr_nets] $route_eco_iterations $route_eco_passes \
+    $reports ${output_root}_incremental] outcome passes reroute lines
+  foreach line $lines {
+    puts $report "incremental $line"
+  }
+  if {$outcome eq "clean"} {
+    set route_path "incremental in $passes passes, [llength $reroute] nets routed again besides the change's"
+  } else {
+    set route_path "from guides, after the incremental route failed in $passes passes"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set drc_report $reports/route_eco_drc.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iteration -verbose 1
+    check_antennas -report_file $reports/route_eco_antenna.txt
+    set markers [drc_marker_count $drc_report]
+    if {$markers != 0 || [ant::antenna_violation_count]} {
+      puts $report "detailed route $route_path: $markers markers, [ant::antenna_violation_count] antenna violations"
+      close $report
+      error "route_eco: $markers markers, [ant::antenna_violation_count] antenna violations after the route from the guides"
+    }
+    filler_placement $filler_cells
+    check_placement -verbose
+    global_connect
+    write_db $::env(FLOW_OUTPUT)
+  }
+}
+puts $report "detailed route: $route_path"
+close $report
+puts "route_eco: detailed route $route_path"

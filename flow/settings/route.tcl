@@ -13,8 +13,11 @@ foreach vt {L SL R} {
     lappend filler_cells ${cell}_ASAP7_75t_$vt
   }
 }
-# Hold is repaired after the tree and again after routing, so global route leaves it (runs/route-03).
-set grt_hold_repair 0
+# Hold is repaired again on global-route parasitics, to the hold ECO's margin plus 4 ps. Against the extracted
+# wires of runs/route-06, hold at FF moved by -4.9 ps at the 1st percentile of endpoints (median -0.4 ps), and a
+# 14 ps margin there would have left 4 endpoints short of 10 ps once extracted, none short of 5 ps (runs/hold-02).
+set grt_hold_margin 14
+set grt_hold_buffer_percent 2
 
 # post-route repair
 set route_hold_buffer_percent 1
