@@ -285,7 +285,7 @@ foreach centre $centres {
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     incr count
     if {[string match tie_* $kind]} {
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$inst findITerm [lindex [expr {$polarity eq "hi" ? $tie_hi : $tie_lo}] 1]] connect $net
       lappend untouchable $inst $net
       dict lappend ties $polarity $net
