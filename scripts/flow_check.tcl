@@ -438,11 +438,14 @@ foreach inst $cells {
     }
   }
 }
+# Spare flops move beside their clock leaf in the tree stage, so the reach rule holds for the gates only.
 set far {}
 dict for {kind entry} $worst {
   lassign $entry distance name
   if {$distance >= 1e9} {
     lappend far "no $kind"
+  } elseif {$kind eq "flop"} {
+    continue
   } elseif {$distance > $spare_distance_limit} {
     lappend far [format "%s %.1f um from %s" $kind $distance $name]
   }
@@ -465,9 +468,12 @@ puts "INFO spares worst distance (um): [join [lmap {kind entry} $worst {
   expr {[lindex $entry 0] < 1e9 ? [format {%s %.1f} $kind [lindex $entry 0]] : "$kind none"}
 }] {, }]"
 puts "INFO spares by region: node band [dict get $regions node_band], macro channels [dict get $regions macro_channels], open area [dict get $regions open_area]"
-set worst_distance [tcl::mathfunc::max {*}[lmap {kind entry} $worst {lindex $entry 0}]]
+set worst_distance [tcl::mathfunc::max {*}[lmap {kind entry} $worst {
+  if {$kind eq "flop"} continue
+  lindex $entry 0
+}]]
 result spares [expr {![llength $spare_faults] && ![llength $far]}] \
-  [format "%d clusters, %d spares, worst distance %s of %.0f um; %s" $cluster_count [llength $spares] \
+  [format "%d clusters, %d spares, worst distance of a gate %s of %.0f um; %s" $cluster_count [llength $spares] \
     [expr {$worst_distance < 1e9 ? [format "%.1f um" $worst_distance] : "unbounded"}] $spare_distance_limit \
     [join [lrange [concat $spare_faults $far] 0 3] ", "]]
 

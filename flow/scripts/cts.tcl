@@ -84,10 +84,10 @@ foreach entry $macro_clock_pins {
   $pin connect $output
   incr count
 }
-detailed_placement
 
 # spare flops on the nearest ungated leaf
 source flow/scripts/spare_clocks.tcl
+detailed_placement
 
 # gated and ungated branches of clk balanced
 source flow/scripts/clock_balance.tcl

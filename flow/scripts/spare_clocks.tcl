@@ -17,7 +17,10 @@ foreach leaf $leaves {
   lappend leaf_points $net $points
 }
 
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set spare_flops 0
+set moved 0
 set farthest 0.0
 set loads {}
 foreach inst [$block getInsts] {
@@ -39,8 +42,23 @@ foreach inst [$block getInsts] {
       if {$distance < $best} {
         set best $distance
         set nearest $net
+        set target [list $point_x $point_y]
       }
     }
+  }
+
+  # A flop far from its leaf would break the clock slew limit on the leaf's wire (73.5 ps at TT on a
+  # flop 31 um away, runs/route-07), so it moves beside the nearest pin of the leaf for the legaliser.
+  if {$best > [ord::microns_to_dbu $spare_clock_reach]} {
+    lassign $target target_x target_y
+    set row_y [expr {$target_y - ($target_y - [$core yMin]) % $row_height}]
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $row_y} {
+        $inst setOrient [$row getOrient]
+      }
+    }
+    $inst setLocation [expr {$target_x - ($target_x - [$core xMin]) % $site_width}] $row_y
+    incr moved
   }
   $pin connect $nearest
   $inst setDoNotTouch 1
@@ -51,5 +69,6 @@ foreach inst [$block getInsts] {
 if {!$spare_flops} {
   error "no spare flops found"
 }
-puts [format "spare clocks: %d spare flops on %d clk leaves, at most %d on one leaf, farthest %.1f um from a pin of its leaf" \
-  $spare_flops [dict size $loads] [tcl::mathfunc::max {*}[dict values $loads]] $farthest]
+puts [format "spare clocks: %d spare flops on %d clk leaves, at most %d on one leaf, %d moved to their leaf,\
+ farthest %.1f um from a pin of its leaf before the move" $spare_flops [dict size $loads] \
+  [tcl::mathfunc::max {*}[dict values $loads]] $moved $farthest]

@@ -19,3 +19,5 @@ set cts_setup_margin 40.0
 # scan restitch after the tree
 set restitch_column_width 20.0
 set restitch_corner ff
+# a spare flop farther than this from the nearest pin of its clock leaf moves beside that pin
+set spare_clock_reach 5.0
