@@ -78,6 +78,7 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
   set_input_delay {*}$outside -min 0 -add_delay [get_ports rst_n]
 } else {
   set_input_delay -clock clk 0 [get_ports rst_n]
+  # asynchronous in functional mode, so no hold check
   set_false_path -hold -from [get_ports rst_n]
 }
 
@@ -106,5 +107,6 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
   set_input_delay {*}$outside -min 0 -add_delay [get_ports cfg_rst_n]
 } else {
   set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+  # asynchronous in functional mode, so no hold check
   set_false_path -hold -from [get_ports cfg_rst_n]
 }
