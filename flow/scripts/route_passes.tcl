@@ -32,7 +32,7 @@ proc pass_outcome {status drc_report route_log output} {
   }
   if {$markers < 0} {
     set cause [expr {[llength $errors] ? [lindex $errors 0] : "the session ended with status $status"}]
-    return [list stopped -1 "stopped without a DRC report: $cause"]
+    return [list stopped -1 "no DRC report after $cause"]
   }
   if {$markers == 0} {
     return [list failed 0 "0 markers, but the session ended with status $status[expr {[file exists $output] ? "" : " and wrote no database"}]"]
