@@ -29,6 +29,9 @@ report_worst_slack -min >> $reports/grt_pre_repair.txt
 # Hold at both corners on global-route parasitics, so that the routed database has few misses left for the
 # hold ECO. The reset inputs get their delay cells here too.
 global_route -start_incremental
+# insert_buffer legalises the delay cell that it places, and crashed in the detailed placer (SIGFPE in
+# pointOffMacro) when the placer had not yet run in the session; on the legal placement this moves nothing
+detailed_placement
 set report [open $reports/grt_hold.txt w]
 set endpoints [hold_endpoints $grt_hold_margin]
 set buffers [hold_buffer_count]
