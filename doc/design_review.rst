@@ -163,3 +163,53 @@ The reordering revision was read against the requirements and against the window
      - low
      - The row gives the outcome of the revision itself. B and the later records of its group wait for A's response, and later records of the set in other groups are not held by A.
      - eco bench: ``two_misses_one_group``
+
+Findings on release 1.1
+-----------------------
+
+Release 1.1 was read against its run records after it was signed off. Each finding below changed the flow for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Label
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The chains were stitched by location before the tree existed, so only 3,351 of the 10,368 links joined flops of one leaf. 1,252 of the 2,340 hold misses at FF before repair were scan links between leaves, and 56% of the hold buffers drove nothing but a scan input.
+     - medium
+     - The tree stage restitches the chains by leaf and clock gate (``scan_restitch.tcl``), keeping 16 balanced chains, ``cfg_clk`` on its own and no chain ending on a synchroniser's first stage.
+     - runs/hold-02, runs/route-07, ``make scan-check``
+   * - L2
+     - The hold ECO placed about 155 delay cells on the routed database and then removed every signal wire and routed the block again from the guides (87.5 minutes in route-06).
+     - medium
+     - Hold is repaired again at global route to a margin taken from the correlation of global-route and extracted hold, and the hold ECO routes only its change on the kept wires in passes, with the route from the guides as a fallback that its report names.
+     - runs/hold-02, runs/route-07
+   * - L3
+     - The first detailed route took 64 minutes on one machine and 128 on another at 10 threads, with no record of where its iterations were spent, and ran at another thread count than the ECO routes.
+     - low
+     - Every detailed route runs at ``ROUTE_THREADS``. The first route's iterations are read by marker type, layer and time in the run record.
+     - runs/route-07
+   * - L4
+     - The flow's final report read -87.85 ps of setup on the reset inputs, which sign-off does not see, so the revision's layout ECO took a setup target of 0 and repaired nothing, and a Vt stage after the route made up for it.
+     - medium
+     - The late edge of each reset input comes from a virtual clock without latency in the flow's constraints. The Vt stage swaps only where extraction leaves a setup miss.
+     - runs/hold-02 (+15.79 ps in the flow against +15.8 ps in sign-off on the same layout)
+   * - L5
+     - A route pass that stopped on DRT-1231 wrote no DRC report, and the layout stage's summary read "0 markers" for it.
+     - low
+     - A pass is clean only if its session ended normally, wrote its database and a report without markers. A missing or unreadable report fails the pass and names the router's error.
+     - ``make route-pass-test`` (in CI)
+   * - L6
+     - The base carried no spare cells, so a fix after the base layers are released could not be made in metal only.
+     - high
+     - 54 clusters of spare gates and flops, tied, dont_touch and within 20 um of every logic cell, with their list in the hand-off views.
+     - flow check item ``spares`` (fails on a placement without spares), doc/integration.rst
+   * - L7
+     - The integration page gave ``cfg_clk`` 2.3 ps outside the 20 ps match (route-05) and named signoff-05 for the arrivals and drop, while the signed-off layout had it 9.7 ps apart.
+     - low
+     - Every page names the runs of the layout it describes.
+     - doc/integration.rst, README

@@ -80,7 +80,7 @@ Stages
      - pass or fail by item
      - 10 s
 
-Times are wall-clock figures at ``NUM_THREADS=10``, the default, which is pinned because runs repeat exactly only at a fixed thread count. The two later routes have counts of their own, pinned at those that made the signed-off layouts: the hold ECO at ``ROUTE_ECO_THREADS`` (14, runs/route-06) and the revision's layout ECO, whose incremental route passes run at ``ECO_THREADS`` (14, runs/eco-04). A stage reruns when the content of one of its inputs changes, not its date. Each stage has a stamp file (``build/flow/NAME.inputs``) that holds the SHA-256 of its scripts, settings, constraints and the previous checkpoint, and the stamp is rewritten only when a hash differs. The Liberty files are decompressed at run time into ``build/flow/lib/``, because ABC reads no compressed Liberty.
+Times are wall-clock figures at ``NUM_THREADS=10``, the default, which is pinned because runs repeat exactly only at a fixed thread count. Every detailed route runs at ``ROUTE_THREADS`` (14), the count of the release: the first route, the hold ECO's passes and the revision's layout ECO (``ECO_THREADS`` follows ``ROUTE_THREADS``). Before release 1.2 the first route ran at 10 threads and the two ECO routes at 14. A stage reruns when the content of one of its inputs changes, not its date. Each stage has a stamp file (``build/flow/NAME.inputs``) that holds the SHA-256 of its scripts, settings, constraints and the previous checkpoint, and the stamp is rewritten only when a hash differs. The Liberty files are decompressed at run time into ``build/flow/lib/``, because ABC reads no compressed Liberty.
 
 Synthesis
 ---------
@@ -157,7 +157,86 @@ Placement
 
 Placement runs at the slow corner with the 5% derates of the constraints. Global placement is timing driven at a target density of 0.60. The chains are then stitched by location by ``scan_stitch.tcl``: the flops of each clock are ordered in a serpentine over columns of 10 um, and the ``clk`` order is cut into 15 chains of equal length, while chain 15 holds every ``cfg_clk`` flop. A chain that would end on a synchroniser's first stage swaps its last two flops. ``scan_out[k]``, tied low in the RTL, is driven from the last flop of chain k. Tie cells are then spread, every port gets a buffer, and ``repair_design`` follows. Setup is repaired on the legal placement, after ``detailed_placement``, and the wires are estimated afresh before each repair and before the report, because the placer leaves the estimates of its last iteration behind (runs/place-04).
 
-The flow reads ``constraints/func.sdc`` with ``::flow_scan_free`` set, which leaves ``scan_en`` and ``scan_mode`` free, so that shift paths also get hold repair once the clock tree is built. After the tree the same file is read again with ``::clock_tree_built`` set, and port budgets then count from the mean clock arrival.
+The flow reads ``constraints/func.sdc`` with ``::flow_scan_free`` set, which leaves ``scan_en`` and ``scan_mode`` free, so that shift paths also get hold repair once the clock tree is built. After the tree the same file is read again with ``::clock_tree_built`` set, and port budgets then count from the mean clock arrival. The reset inputs are timed in that file as in both modes at once. Their late edge is launched from a virtual clock of the same period without latency (``rst_n_async``, ``cfg_rst_n_async``), so the path into the first synchroniser stage is bounded by the 555 ps of its max-delay constraint as in functional mode, and their early edge from the mean arrival of their clock, as the tester drives them in shift mode. Both edges were first given on the real clock, with ``-add_delay``, and the late one then took the early one's reference pin, so the flow read 416 ps of clock latency against the max-delay bound and reported -87.85 ps on these two paths (runs/route-06), which sign-off, one mode at a time, does not see. With the virtual clocks the flow's worst setup and hold on the signed-off layout of release 1.1 read +15.79 ps and +8.93 ps, sign-off's +15.8 and +9.3 ps (runs/hold-02).
+
+Spare cells
+-----------
+
+The base layout carries clusters of spare cells, so that a functional fix can be made by changing metal only. The likely fixes lie in the window's hold and select logic, the miss tracker and the fill path, which are compares, reductions and two-way selects, so each cluster holds the cells in the table below. The kit has no 2:1 mux cell, so a mux is built from an ``AO22x1`` whose select arrives true on one AND pair and inverted, through a spare ``INVx2``, on the other. The two ``AO22x1`` and two ``INVx2`` of a cluster give two muxes. Every spare is LVT and none is of the ``xp`` or ``x1p`` sizes that placement bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In each cluster
+     - Inputs tied
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - high
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - low
+   * - ``aoi21``, ``aoi22``
+     - ``AOI21x1_ASAP7_75t_L``, ``AOI22x1_ASAP7_75t_L``
+     - 1 each
+     - low
+   * - ``oai21``, ``oai22``
+     - ``OAI21x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - high
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2_ASAP7_75t_L``, ``XNOR2x2_ASAP7_75t_L``
+     - 1 each
+     - low
+   * - ``ao22`` (mux)
+     - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - low
+   * - ``inv2``, ``inv4``
+     - ``INVx2_ASAP7_75t_L``, ``INVx4_ASAP7_75t_L``
+     - 2 and 1
+     - low
+   * - ``buf4``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - low (``D``, ``SI``, ``SE``)
+
+``XOR2x2`` and ``XNOR2x2`` are used instead of the x1 sizes, which are wider in this kit. A cluster also holds one ``TIEHIx1`` and two ``TIELOx1`` cells, each with at most 16 input pins (``spare_tie_fanout``), so a cluster is 20 cells of 2.26 um2. The kinds, their counts, the pitch and the distance limit are set in ``flow/settings/place.tcl``.
+
+The placed design has 54 clusters: 918 spares and 162 tie cells, 122.0 um2 or 1.5% of the standard-cell area. The spares are 1.7% of the other standard cells (about 54,700 after placement). The count is set by reach rather than by a share of the cells. Every logic cell must have a spare gate of each kind within 20 um (cell centre to cell centre). A connection of that length adds about 3.5 fF at the flow's wire estimate (0.175 fF/um), the load of a few gate inputs, so a fix rarely needs a spare buffer for its wires.
+
+Placement
+~~~~~~~~~
+
+``flow/scripts/spares.tcl`` creates the clusters in the placement stage, after global placement, scan stitching and tie spreading, and before the port buffers and ``repair_design``. Cluster sites start on a grid of 10 by 5 points at a pitch of about 25 um over the core. Each site is moved to the nearest row area where the whole cluster (four rows of about 2.8 um) stands clear of the macros, their 1 um halos and the node-stage fences, and a site that lands within half a pitch of another is dropped. This leaves 40 grid clusters. Clusters are then added where a cell still lies more than 17 um from a cluster centre, which is the 20 um limit less a 3 um margin for the cluster's own extent, legalisation and the cells that repair adds. On the current netlist 14 clusters are added in this way. Cells that global placement left inside a macro halo are not counted, because legalisation moves them out. The spares are created ``PLACED`` and are legalised with the other cells by the stage's ``detailed_placement``.
+
+Of the 918 spares, 476 stand in the node band between the two stage fences, 306 in the channel between the macro rows (west of the window and between the descriptor pairs) and 136 in the open area beside the node band. The spare cells are not part of the utilisation that the floorplan check judges, since that area is recorded before global placement.
+
+Ties and protection
+~~~~~~~~~~~~~~~~~~~
+
+Each cluster has its own tie cells (``spare_tie_c<n>_hi_<k>``, ``spare_tie_c<n>_lo_<k>``). The inputs of ``nand2``, ``oai21`` and ``oai22`` are tied high and all others low, so both levels are at hand in every cluster for the inputs that a used spare leaves over. The tie cells are created after ``repair_tie_fanout``, so their nets are never split. Spare outputs are left open.
+
+Every spare gate, every tie cell and every tie net is dont_touch, which keeps them out of the resizer's repairs and out of hold repair. The supplies are connected before dont_touch is set, because ``global_connect`` skips dont_touch cells. Later calls of ``global_connect`` therefore print ``ODB-0383`` for each spare, which is expected.
+
+Spare flops
+~~~~~~~~~~~
+
+Spare flops are left out of the scan chains, because stitching happens before the spares exist. Their ``SE`` and ``SI`` are tied low with ``D``, so a used spare flop can join a chain by metal. The scan checks count them separately and report them as left out.
+
+A spare flop's ``CLK`` is open at placement, and the flop is not dont_touch, because the tree builder stops with ODB-0370 on a dont_touch sink that it finds. In the clock tree stage, after the macro clock pins are hung on the leaves and before the gated branches are balanced, ``flow/scripts/spare_clocks.tcl`` connects each spare flop's ``CLK`` to the nearest ungated ``clk`` leaf (the output net of a tree buffer that drives scan flops, found by the same query as for the macros), measured to the nearest pin of that net. A flop farther than 5 um from that pin (``spare_clock_reach``) is moved beside it first, and the legalisation that follows the macro clock buffers places it, because a spare flop 31 um from its leaf broke the 60 ps clock slew limit at TT (73.5 ps, runs/route-07). On the tree of route-07, 23 of the 54 flops move, and the farthest then stands 4.7 um from a pin of its leaf. The script then sets the flop dont_touch. The spare flops therefore leave their clusters, and the 20 um reach rule holds for the spare gates only. A spare flop therefore reaches the sign-off database with its clock on a leaf and its data tied.
+
+Making a fix
+~~~~~~~~~~~~
+
+A fix takes the spares of the clusters nearest to the logic that it changes, as listed in the hand-off file. For each spare that is used, its inputs are cut from the tie net and connected to the fix's signals, and its output is connected to the load. An input that the function leaves unused stays on the cluster's tie net of the right level (for example, a ``nand2`` used as an inverter keeps one input high). A spare flop only needs its ``D`` and ``QN`` connected. To put it on a chain, its ``SI`` and ``SE`` move from the tie net to the previous flop's ``QN`` and to ``scan_en``. No cell is added or moved, so only the metal layers change.
 
 Clock tree
 ----------
@@ -182,13 +261,24 @@ Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), since the pl
    * - ``cfg_clk`` match
      - ``clock_match.tcl``
      - ``BUFx4`` delay buffers are added at the ``cfg_clk`` port, one at a time, until its mean register arrival at SS is within 10 ps of that of ``clk``. The target is 20 ps.
+   * - Scan restitch
+     - ``scan_restitch.tcl``
+     - The chains are cut again by clock leaf. Leaves under one clock gate form a group, and every ungated leaf is a group of its own. The groups are visited in a serpentine over columns of 20 um, the leaves of a group latest clocked first (at FF), and the flops of a leaf by nearest neighbour. The ``clk`` order is cut into 15 chains of equal length, chain 15 holds every ``cfg_clk`` flop, a chain is turned round where that lowers the skew summed over its links, and no chain ends on a synchroniser's first stage. Port buffers keep their ports, and buffers left driving nothing are removed.
+
+The stitch by location after global placement ignored the tree, so two thirds of the chain links crossed leaves, clock gates or the gated and ungated branches, and 56% of the hold buffers drove nothing but a scan input (runs/hold-01). Restitched by leaf, 9,623 of the 10,368 links join flops of one leaf, 640 join leaves of one gate and 105 cross gates, against 3,238, 2,869 and 4,261 before, and the scan links that miss hold at FF before repair fall from 1,484 to 23 (runs/hold-02).
 
 Setup is then repaired with the slow corner alone, and hold in a session of its own with both corners and a margin of 10 ps. Hold repair may use the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the platform bars together with the other xp67 cells. It repairs about one endpoint an iteration and is bounded by its share of added buffers (6% of the cells), because ``-max_iterations`` does not stop it. With both corners loaded, setup repair made no progress on the clock-gate enables of the first tree (runs/cts-01).
 
 Routing
 -------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity adjustments of 0.5 on M2, 0.3 on M3 and M4 and 0.2 above. Timing is not repaired at this stage, because setup repair made no progress with every move routed again (runs/route-01), and the guides are written for the detailed router, which runs on the same layers. The post-route stage (``route_repair.tcl``) places the fillers, writes the database, then extracts the routed wires and reports timing for both corners. The database is written first because extraction drops the router's patch metal from the database in memory, which left thousands of opens and shorts in runs/signoff-03. The hold ECO (``route_eco.tcl``) starts from that database in a new session and reads the extracted parasitics for both corners. Before any repair it matches ``cfg_clk`` to ``clk`` again on the extracted wires (``clock_rematch.tcl``): the tree stage matches the two on the placement estimate, and once extracted ``cfg_clk`` reached its registers 22.3 ps after ``clk`` at SS against the specification's 20 ps (runs/route-05). The ``BUFx4`` delay buffers at the ``cfg_clk`` port are swapped to their SLVT twins one at a time, from the port inwards, until the mean arrivals at SS lie within 10 ps, half the tolerance; a swap keeps footprint and pins, so the wires and their parasitics stay valid, and the hold repair that follows sees the new arrival. Then it puts HB4 delay cells in front of the first synchroniser stage of each reset until its shift-mode hold has 10 ps of margin, because hold repair does not buffer those port paths, and then repairs the remaining hold misses with a 10 ps margin. A delay cell is taken only where setup keeps 100 ps, about an HB4's delay at SS, because with no setup margin hold repair put one on the ``xlt_ready`` load tree where setup had less than the cell's delay (runs/route-05). Only the new cells are legalised, the others being locked. Global routing is then finished incrementally, every signal wire is removed and the whole block is detailed-routed again from the guides. An incremental detailed route of only the changed nets left about 700 spacing markers on M1 and M2 around the first route's patch metal and then stopped on DRT-1231 at a scan pin that the repair had not touched (runs/route-05). ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find and no diodes are inserted. Decap and filler cells fill the rows after detailed routing. The final stage writes the database, the DEF and the netlist before any parasitics are read, then extracts parasitics with the platform's rules and reports timing at both corners. The GDS is streamed by KLayout from the DEF with the cell layouts of the three Vt libraries. The SRAMs have only abstracts in the kit, so their cells stay empty in the GDS.
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity adjustments of 0.5 on M2, 0.3 on M3 and M4 and 0.2 above. Setup is not repaired at this stage, because setup repair made no progress with every move routed again (runs/route-01). Hold is repaired on the global-route parasitics, incrementally routed, so that few misses reach the routed database. Delay cells (``HB4xp67``) first go in front of the first synchroniser stage of each reset until its shift-mode hold has 10 ps of margin, because hold repair does not buffer those port paths. The rest is repaired to a margin of 14 ps, the hold ECO's 10 ps plus 4 ps for the spread between the global-route estimate and the extracted wires, and a delay cell is taken only where setup keeps 100 ps, about an HB4's delay at SS, because with no setup margin hold repair put one on the ``xlt_ready`` load tree where setup had less than the cell's delay (runs/route-05). On the databases of runs/route-06, hold at FF fell from the global-route estimate to the extracted wires by 4.9 ps at the first percentile of endpoints (median 0.4 ps), and a 14 ps margin would have left 4 endpoints short of 10 ps once extracted (runs/hold-02). The guides are then written for the detailed router, which runs on the same layers. Its log gives the markers of each iteration by type and layer. The router is also asked for a DRC report every iteration (``-drc_report_iter_step 1``), but in this OpenROAD version it wrote none before the end of the route (runs/route-07).
+
+The post-route stage (``route_repair.tcl``) places the fillers, writes the database, then extracts the routed wires and reports timing for both corners. The database is written first because extraction drops the router's patch metal from the database in memory, which left thousands of opens and shorts in runs/signoff-03. The hold ECO (``route_eco.tcl``) starts from that database in a new session and reads the extracted parasitics for both corners. Before any repair it matches ``cfg_clk`` to ``clk`` again on the extracted wires (``clock_rematch.tcl``), because the tree stage matches the two on the placement estimate, and once extracted ``cfg_clk`` reached its registers 22.3 ps after ``clk`` at SS against the specification's 20 ps (runs/route-05). The ``BUFx4`` delay buffers at the ``cfg_clk`` port are swapped to their SLVT twins one at a time, from the port inwards, until the mean arrivals at SS lie within 10 ps, half the tolerance. A swap keeps footprint and pins, so the wires and their parasitics stay valid, and the hold repair that follows sees the new arrival. The stage then repairs the hold misses left on the extracted wires with a 10 ps margin, in the same way as at global route, and legalises only the new cells, the others being locked.
+
+The hold ECO routes only what it changed. The wires of every net on a new or changed cell are removed, and the change is routed on the kept wires by ``route_passes.tcl`` in passes of 10 iterations, up to 3, each in a session of its own (``route_pass.tcl``) that starts from the placed change. Each pass also removes the wires of the clock nets that carry the tree's non-default rule, because kept, they read as spacing markers against the rails on M1 and M2 (runs/eco-04). A pass that fails names the nets of its DRC markers and of any pin without an access point (DRT-1231), and the next pass removes their wires too. A pass is clean only if its session ended normally, wrote its database and a DRC report, and the report holds no marker. A router that stops (DRT-1231, say) writes no report, and its pass counts as failed, which ``make route-pass-test`` shows on recorded cases. If no pass is clean, every signal wire is removed and the whole block is detailed-routed again from the guides, as every hold ECO before release 1.2 ran. The stage's log and ``route_eco.txt`` say which route ran, with the endpoint and delay-cell counts of the repair. If the repair changes no cell, nothing is routed. ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find and no diodes are inserted. Decap and filler cells fill the rows after detailed routing.
+
+The final stage writes the database, the DEF and the netlist before any parasitics are read, then extracts parasitics with the platform's rules and reports timing at both corners. The GDS is streamed by KLayout from the DEF with the cell layouts of the three Vt libraries. The SRAMs have only abstracts in the kit, so their cells stay empty in the GDS.
 
 Reordering ECO
 --------------
@@ -259,7 +349,9 @@ Floorplan and scan check
    * - ``window_density``
      - cell area over row area between the bank rows and the descriptor pairs below 65%
    * - ``scan_chains``
-     - 16 chains from ``scan_in[k]`` to ``scan_out[k]``, one clock each (``clk`` for 0 to 14, ``cfg_clk`` for 15), covering every scan flop, none ending on a synchroniser's first stage
+     - 16 chains from ``scan_in[k]`` to ``scan_out[k]``, one clock each (``clk`` for 0 to 14, ``cfg_clk`` for 15), covering every scan flop but the spares, none ending on a synchroniser's first stage
+   * - ``spares``
+     - the counts of the settings in every cluster, every spare placed, tied and dont_touch (a spare flop once its clock is connected), outputs open, and a spare gate of each kind within 20 um of every logic cell; prints the count and worst distance of each kind and the spares in each region
    * - ``routing_layers``
      - M2 to M7 in the settings
    * - ``slvt_share``

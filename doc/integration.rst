@@ -8,7 +8,7 @@ Clocks
 
 ``clk`` runs at up to 900 MHz (1.111 ns). ``cfg_clk`` must be ``clk`` divided by two, with its rising edges aligned with every other rising edge of ``clk``, and it must reach the block's ``cfg_clk`` pin in phase with ``clk`` at its pin. The two clocks are timed together. No asynchronous clock crosses the block boundary.
 
-The port budgets count from the clock arrival at a reference register, one whose arrival is the mean of its clock's registers. The views name it and give its early and late arrival for each corner (``mrigal_slc_arrival.txt``), which the parent must add to the budgets when it times the boundary. On the signed-off layout (runs/signoff-05) the mean register arrival is:
+The port budgets count from the clock arrival at a reference register, one whose arrival is the mean of its clock's registers. The views name it and give its early and late arrival for each corner (``mrigal_slc_arrival.txt``), which the parent must add to the budgets when it times the boundary. On the signed-off base of release 1.1 (runs/route-06, runs/signoff-06) the mean register arrival is:
 
 .. list-table::
    :header-rows: 1
@@ -17,16 +17,16 @@ The port budgets count from the clock arrival at a reference register, one whose
      - SS
      - FF
    * - ``clk`` (10,139 registers)
-     - 384.7 ps
-     - 230.5 ps
+     - 386.3 ps
+     - 231.6 ps
    * - ``cfg_clk`` (245 registers)
-     - 406.9 ps
-     - 234.8 ps
+     - 395.9 ps
+     - 232.2 ps
    * - SRAM clock pins (20)
-     - 422.6 ps
-     - 265.6 ps
+     - 424.5 ps
+     - 266.8 ps
 
-The specification matches ``cfg_clk`` to ``clk`` within 20 ps. The signed-off layout misses that by 2.3 ps at SS (runs/route-05), which the timing of the two clocks together already includes.
+The specification matches ``cfg_clk`` to ``clk`` within 20 ps. On the signed-off base ``cfg_clk`` reaches its registers 9.7 ps after ``clk`` at SS and 0.6 ps after it at FF (runs/route-06).
 
 Resets
 ------
@@ -46,7 +46,7 @@ The bus passes the block with a fixed latency of two ``clk`` cycles and is never
 Power
 -----
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, twelve of each, 1.6 um wide at a pitch of 21.6 um, running the full height of the block. They are the feed points: the block's static drop is judged with every strap fed along its length, and the parent grid must continue its M9 mesh over the block on those straps. The block's share of the 2% static drop, measured from M9 down on the signed-off layout at the workload's power (97.3 mW at TT), is 1.13% on ``VDD`` and 1.16% on ``VSS`` (runs/signoff-05). The parent's own drop down to M9 comes on top and must stay within the rest.
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, twelve of each, 1.6 um wide at a pitch of 21.6 um, running the full height of the block. They are the feed points: the block's static drop is judged with every strap fed along its length, and the parent grid must continue its M9 mesh over the block on those straps. The block's share of the 2% static drop, measured from M9 down on the signed-off base at the workload's power (97.3 mW at TT), is 1.13% on ``VDD`` and 1.16% on ``VSS`` (runs/signoff-06). The parent's own drop down to M9 comes on top and must stay within the rest.
 
 Configuration
 -------------
@@ -57,6 +57,64 @@ Test
 ----
 
 ``scan_en`` and ``scan_mode`` must be tied to 0 in functional use. Chains 0 to 14 shift on ``clk`` and chain 15 on ``cfg_clk``.
+
+Spare cells
+-----------
+
+From release 1.2 the base contains 54 clusters of spare cells (runs/route-07), placed over the whole standard-cell area, so that a functional fix can be made in the metal layers alone. Every logic cell has a spare gate of each kind within 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 108 each
+   * - ``aoi21``, ``aoi22``, ``oai21``, ``oai22``
+     - ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1`` (LVT)
+     - 54 each
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2``, ``XNOR2x2`` (LVT)
+     - 54 each
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``, a 2:1 mux with a spare inverter on its select
+     - 108
+   * - ``inv2``, ``inv4``, ``buf4``
+     - ``INVx2``, ``INVx4``, ``BUFx4`` (LVT)
+     - 108, 54, 54
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 54
+
+The spares' inputs are tied to ``TIEHIx1`` and ``TIELOx1`` cells of their own cluster (``spare_tie_*``) and their outputs are open, so they draw only leakage and have no timing paths. They are dont_touch in the database.
+
+Spare list
+~~~~~~~~~~
+
+The views contain ``mrigal_slc_spares.txt``, written from the final database by ``scripts/spare_list.tcl``. It has one line for each spare, in cluster order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``name``
+     - instance name, ``spare_c<cluster>_<kind>_<index>``
+   * - ``kind``, ``cell``
+     - kind as in the table above, and its library cell
+   * - ``x_um``, ``y_um``
+     - cell centre in the block, in um
+   * - ``used``
+     - ``yes`` once a fix connects its output
+   * - ``clock_leaf``, ``clock_distance_um``
+     - for a flop, its ``clk`` leaf net and the distance to the nearest other pin of that net
+
+Spare flops
+~~~~~~~~~~~
+
+Every spare flop is clocked by ``clk`` from an ungated leaf of the clock tree, the one nearest to it, and stands within 5 um of a pin of that leaf, so its clock arrival is that of the flops around it and it adds one load to that leaf. The spare flops therefore stand by their leaves rather than in the clusters. Its ``D``, ``SI`` and ``SE`` are tied low, so it holds 0 after the first edge and is not on a scan chain. A fix connects its ``D`` and ``QN`` by metal. A spare flop that a fix uses joins a scan chain by moving ``SI`` and ``SE`` from the tie net to the chain and to ``scan_en``, and the chain lengths then change by one for each such flop.
 
 Views
 -----

@@ -32,3 +32,5 @@ release-01,signoff run --release on both revisions: SIGNOFF PASS at mrigal_slc a
 eco-03,revision patch rewritten for Icarus (four-state check passes; layout unchanged); make signoff as one invocation on the release build: SIGNOFF PASS at mrigal_slc and mrigal_slc_eco with every project check and the proof (30f10f4); incremental route of the change run to its end stops on DRT-1231,+15.3 (sign-off),0,+9.1 (sign-off FF; both modes),0,0 (deck pass),9044 (sign-off cell area),57,runs/eco-03.rst
 release-02,make release at 30f10f4: SIGNOFF PASS at mrigal_slc and mrigal_slc_eco under the release bars (record 23 of 23 each),,,,,,,,runs/release-02.rst
 eco-04,revision change routed incrementally on the kept wires in two passes (clock nets with a non-default rule and one DRT-1231 net routed again; 83 min against 120) then 39 Vt swaps; SIGNOFF PASS at mrigal_slc_eco with every project check (76983b4); release bars pass,+18.2 (sign-off),0,+9.0 (sign-off FF; both modes),0,0 (deck pass),9044 (sign-off cell area),57,runs/eco-04.rst
+hold-02,study on the route-06 databases: reset inputs launched from virtual clocks in the flow's constraints (flow WNS +15.79 ps as sign-off's +15.8); hold at global route against extracted (14 ps margin chosen); chains restitched by leaf (tree-stage hold cells 1729 against 5170),,,,,,,,runs/hold-02.rst
+route-07,base of release 1.2 to GDS (chains restitched by leaf; hold repaired at global route; hold ECO changed nothing; 54 spare clusters); sign-off FAIL on clock slew at 4 spare flops and 2 exception comments (both fixed in the flow; not yet laid out again),+27.9 (sign-off),0,+10.2 (sign-off FF; both modes),0,0,8804 (sign-off cell area),56.3,runs/route-07.rst

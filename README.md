@@ -10,18 +10,21 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-Release 1.1 is commit 76983b4. Its RTL, the revision's patches, constraints, layout flow and sign-off configuration are those that gave the figures below; later commits change only documents, run records and a comment. Both revisions are signed off at 900 MHz. Release 1.1 differs from release 1.0 (commit 30f10f4, runs/eco-03 and runs/release-02) only in how the reordering revision is routed: incrementally on the base's wires, where 1.0 routed every signal net again from the guides.
+Release 1.1 is commit 76983b4, and it is the signed-off release. Its RTL, the revision's patches, constraints, layout flow and sign-off configuration are those that gave the figures below. Both revisions are signed off at 900 MHz. Release 1.1 differs from release 1.0 (commit 30f10f4, runs/eco-03 and runs/release-02) only in how the reordering revision is routed. To build it, check out 76983b4 and run `make signoff` from an empty build folder; a clean run of it took 4 hours 57 minutes on a 15-core machine of this kind.
 
-- The base revision (`mrigal_slc`): laid out by two invocations of `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder (runs/route-06, runs/signoff-06). No input of its stages has changed since, so its layout is the one that release 1.1 builds. `make signoff` at commit 30f10f4 signed it off again with the same figures, every project check and the restructuring proof passing (runs/eco-03), and `signoff run --release` passed on it (runs/release-02).
-- The reordering revision (`mrigal_slc_eco`): laid out by the layout ECO on the signed-off routed base at commit 76983b4 (`make eco-gds`, runs/eco-04): 150 cells added, the change routed incrementally in two passes (its own nets, the 184 clock nets with a non-default rule and one net that the router named in DRT-1231 routed again, every other wire kept), then 39 Vt swaps on the routed database. `make eco-signoff` gave SIGNOFF PASS with every project check of the revision passing, and `signoff run --release` passed on it with that record in place (runs/eco-04).
+- The base revision (`mrigal_slc`): laid out by two invocations of `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder (runs/route-06, runs/signoff-06), signed off again at 30f10f4 with the same figures, every project check and the restructuring proof passing (runs/eco-03), and `signoff run --release` passed on it (runs/release-02).
+- The reordering revision (`mrigal_slc_eco`): laid out by the layout ECO on the signed-off routed base at commit 76983b4 (`make eco-gds`, runs/eco-04), 150 cells added and the change routed incrementally, then 39 Vt swaps. `make eco-signoff` gave SIGNOFF PASS with every project check of the revision passing, and `signoff run --release` passed on it (runs/eco-04).
+
+Release 1.2 is in progress on main. Its flow restitches the scan chains by clock leaf after the tree, repairs hold again at global route, routes the hold ECO's change incrementally, times the reset inputs in the flow as sign-off does, and places 54 clusters of spare cells for metal-only fixes (doc/flow.rst, runs/hold-02). The base was laid out once with these changes (runs/route-07): 1,961 hold delay cells against 5,297, no change left for the hold ECO to route, the first detailed route 98 minutes at 14 threads, and the base to GDS in about 2 hours 20 minutes from placement. Its sign-off gave SIGNOFF FAIL on two items, both from changes of release 1.2: the clock slew at four spare flops that stood up to 31 um from their clock leaf (73.5 ps at TT against 60 ps), and two `set_false_path` lines of the functional constraints whose reason comment no longer stood right next to them. Every other check passed, among them setup (+27.9 ps at SS) and hold (+10.2 ps at FF) in both modes, equivalence, LVS, DRC and the project's flow check with its new spares item. Both causes are fixed in the flow (spare flops now move beside their leaf in the tree stage), but the base has not been laid out and signed off again with the fixes, and the reordering revision has not been signed off on the new base. The figures of release 1.2 therefore do not yet stand in the targets table.
 
 RTL is frozen, with the outline that the specification's floorplan section derives, and the replacement state's restructuring is proved equal to the reference.
 
-Closed: every check of the sign-off command on both revisions, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the frozen check of the revision against the base, the bench on RTL and on both netlists, mutants and coverage; the project's flow, Vt, clock, scan shift, four-state and views checks on both, the restructuring proof, and the ECO cell count.
+Closed for release 1.1: every check of the sign-off command on both revisions, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the frozen check of the revision against the base, the bench on RTL and on both netlists, mutants and coverage; the project's flow, Vt, clock, scan shift, four-state and views checks on both, the restructuring proof, and the ECO cell count.
 
 Open:
-- `make signoff` has not run from a clean checkout with an empty build folder to its end as one invocation. On this 15-core machine its longest chain is about 7 hours 40 minutes: the base to GDS about 4 hours 35 minutes (three quarters of it the detailed route and the hold ECO's route of every net from the guides), the revision's layout about 1 hour 35 minutes, and the revision's sign-off and checks about an hour and a half. That is more than a working session here allows, so the layouts were built in parts with the same stamps: the base by two invocations of `make signoff` in one folder (runs/route-06), the revision by `make eco-gds`, each signed off by the recipe's own commands (runs/eco-03, runs/eco-04). The hold ECO of the base still routes every signal net again (88 minutes); the incremental passes that now route the revision (83 minutes against two hours, runs/eco-04) were only begun there, in a trial outside the flow that was stopped in its second iteration (runs/eco-04).
-- The layout ECO holds setup through the change to the start's worst slack, which on the signed-off base is the flow's reset max-delay artefact, so it repairs nothing; the Vt stage after the route makes up for it (runs/eco-02, runs/eco-04).
+- Release 1.2: the base laid out again with the two fixes and signed off, the reordering revision laid out on it and signed off, and `make release` on both. The reordering revision's layout stage ran once on the base of route-07 as a trial of the new passes (runs/route-07).
+- `make signoff` has not run from a clean checkout with an empty build folder to its end as one invocation for release 1.2. With the stage times of route-07 its longest chain is estimated at about 5 hours 15 minutes on this machine (the base to GDS about 2 hours 35 minutes with synthesis, then the revision's layout beside the base's sign-off, then the revision's sign-off), against 4 hours 57 minutes measured for release 1.1 on a machine of this kind and about 7 hours 40 minutes on the slower machine of route-06.
+- The first detailed route spends 44 of its 98 minutes in iterations 1 and 2, which remove only a third of the markers left after iteration 0, and its last iterations ran on one or two threads for 18 minutes. Where those markers stand was not measured, since the router wrote no report per iteration (runs/route-07).
 - The revision's bench runs take 45 s in all; the sign-off notes that over 40 s slows its gate-level runs and mutants. This is a note of the command, not a bar.
 
 ## Targets and results
@@ -61,7 +64,7 @@ The project needs the installed `signoff` command, which is its sign-off, with Y
 
     make ci
 
-This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It passed in 26 minutes on this 15-core machine at `NUM_THREADS=6` on a clean clone of commit 3b89bd8, beside the base's project checks (13 minutes on the faster machine of commit 8035541). `make signoff` starts the restructuring proof in the background, builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision in the background from the base's routed database (`make eco-synth eco-gds`), which it then signs off with `make eco-signoff` (sign-off, cell count, scan shift, clock and four-state checks, flow and Vt checks, views). `make release` runs the sign-off command with `--release` on both levels side by side. On this 15-core machine the base flow took about four and a half hours (detailed route 128 minutes at 10 threads, the hold ECO's route 88 minutes at 14), the revision's layout ECO 2 hours 12 minutes at 14 threads (its route from the guides two hours) and its Vt stage, final stage and GDS 9 minutes (runs/route-06, runs/eco-02); on the finished build, `make signoff` took 2 hours 26 minutes: the base's sign-off 40 minutes with the proof beside it (57 minutes), the revision's sign-off 68 minutes (runs/eco-03). The thread counts of the two full routes are pinned at those of the signed-off layouts (`ROUTE_ECO_THREADS` and `ECO_THREADS`, 14 each). `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, the Vt stage, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
+This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), the test of the route-pass outcome on recorded cases (`make route-pass-test`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It passed in 26 minutes on this 15-core machine at `NUM_THREADS=6` on a clean clone of commit 3b89bd8, beside the base's project checks (13 minutes on the faster machine of commit 8035541). `make signoff` starts the restructuring proof in the background, builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision in the background from the base's routed database (`make eco-synth eco-gds`), which it then signs off with `make eco-signoff` (sign-off, cell count, scan shift, clock and four-state checks, flow and Vt checks, views). `make release` runs the sign-off command with `--release` on both levels side by side. On this 15-core machine the base flow took about four and a half hours (detailed route 128 minutes at 10 threads, the hold ECO's route 88 minutes at 14), the revision's layout ECO 2 hours 12 minutes at 14 threads (its route from the guides two hours) and its Vt stage, final stage and GDS 9 minutes (runs/route-06, runs/eco-02); on the finished build, `make signoff` took 2 hours 26 minutes: the base's sign-off 40 minutes with the proof beside it (57 minutes), the revision's sign-off 68 minutes (runs/eco-03). Every detailed route runs at `ROUTE_THREADS` (14), the count of the release, since the router repeats exactly only at a fixed count; the other stages run at `NUM_THREADS` (10). `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, the Vt stage, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
 
 ## Layout of the repository
 
@@ -76,4 +79,4 @@ This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,
 | eco/ | patches of the reordering revision, applied to a copy |
 | models/ | Murphi models of the miss protocol |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| tests/ | testbenches of the scan shift and four-state checks; tests/proof/ holds the clock-gate and macro stand-ins that the proof reads, tests/cases/ the parent netlist of the view check |
+| tests/ | testbenches of the scan shift and four-state checks and the route-pass test; tests/proof/ holds the clock-gate and macro stand-ins that the proof reads, tests/cases/ the parent netlist of the view check and the route-pass cases |
