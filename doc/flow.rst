@@ -231,7 +231,7 @@ Spare flops
 
 Spare flops are left out of the scan chains, because stitching happens before the spares exist. Their ``SE`` and ``SI`` are tied low with ``D``, so a used spare flop can join a chain by metal. The scan checks count them separately and report them as left out.
 
-A spare flop's ``CLK`` is open at placement, and the flop is not dont_touch, because the tree builder stops with ODB-0370 on a dont_touch sink that it finds. In the clock tree stage, after the macro clock pins are hung on the leaves and before the gated branches are balanced, ``flow/scripts/spare_clocks.tcl`` connects each spare flop's ``CLK`` to the nearest ungated ``clk`` leaf (the output net of a tree buffer that drives scan flops, found by the same query as for the macros), measured to the nearest pin of that net. A flop farther than 5 um from that pin (``spare_clock_reach``) is moved beside it first, and the legalisation that follows the macro clock buffers places it, because a spare flop 31 um from its leaf broke the 60 ps clock slew limit at TT (73.5 ps, runs/route-07). On the tree of route-07, 23 of the 54 flops move, and the farthest then stands 4.7 um from a pin of its leaf. The script then sets the flop dont_touch. The spare flops therefore leave their clusters, and the 20 um reach rule holds for the spare gates only. A spare flop therefore reaches the sign-off database with its clock on a leaf and its data tied.
+A spare flop's ``CLK`` is on the ``clk`` port net at placement, so that every register has a clock in the early sign-off of the placed design (an open clock pin failed its ``constrained`` check), and the flop is not dont_touch, because the tree builder stops with ODB-0370 on a dont_touch sink that it finds. The tree stage takes the spare flops off ``clk`` before the tree is built, as it does the SRAM clock pins, so that they do not shape it. Once the macro clock pins are hung on the leaves, and before the gated branches are balanced, ``flow/scripts/spare_clocks.tcl`` connects each spare flop's ``CLK`` to the nearest ungated ``clk`` leaf (the output net of a tree buffer that drives scan flops, found by the same query as for the macros), measured to the nearest pin of that net. A flop farther than 5 um from that pin (``spare_clock_reach``) is moved beside it first, and the legalisation that follows the macro clock buffers places it, because a spare flop 31 um from its leaf broke the 60 ps clock slew limit at TT (73.5 ps, runs/route-07). On the tree of route-07, 23 of the 54 flops move, and the farthest then stands 4.7 um from a pin of its leaf. The script then sets the flop dont_touch. The spare flops therefore leave their clusters, and the 20 um reach rule holds for the spare gates only. A spare flop therefore reaches the sign-off database with its clock on a leaf and its data tied.
 
 Making a fix
 ~~~~~~~~~~~~
@@ -287,7 +287,7 @@ The reordering revision is made on the signed-off routed database of the base by
 
 ``make signoff`` starts the restructuring proof in the background, since it reads only the RTL, and builds the base to GDS. It then starts the reordering revision's layout (``make eco-synth eco-gds``, at ``ECO_THREADS``) in the background while the base goes through the sign-off command and the project's checks, waits for the proof, whose last lines it prints from ``build/proof.log``, and signs off the revision (``make eco-signoff``) once its layout is done, so that the two levels' records in ``runs/signoff.csv`` are written one after the other. The background layout runs with ``make -o`` on the base's final database and GDS, so that it does not check the base's stages while the foreground brings them up to date; its log is ``build/eco/layout.log``. The command fails if any of its parts fails; a part that fails does not stop the others, except the base's flow, on which every later part rests. ``make release`` then runs the sign-off command with ``--release`` on both levels side by side, each with its own folder under ``build/release/`` so that the sign-off runs' logs stay.
 
-On this 15-core machine a clean checkout takes, along the longest chain: the base to GDS about 4 hours 35 minutes (detailed route 128 minutes at 10 threads, the hold ECO's route 88 at 14), the revision's layout about 1 hour 35 minutes (two incremental route passes of about 40 minutes each; the route from the guides had made it 2 hours 20 minutes), then the revision's sign-off and checks about an hour and a half, some 7 hours 40 minutes in all (runs/route-06, runs/eco-04). The base's sign-off, checks and views and the proof lie beside the revision's layout and add nothing to that chain.
+Along the longest chain of a clean checkout, release 1.1 took about 7 hours 40 minutes on the slower machine of route-06: the base to GDS about 4 hours 35 minutes (detailed route 128 minutes at 10 threads, the hold ECO's route from the guides 88 minutes at 14), the revision's layout about 1 hour 35 minutes and its sign-off and checks about an hour and a half (runs/route-06, runs/eco-04). One clean run of release 1.1 on a machine of this kind took 4 hours 57 minutes. In the flow of release 1.2 the base took about 2 hours 20 minutes from placement to GDS on this machine: placement 7 minutes, the tree stages 13, global route with its hold repair 5, the first detailed route 98 at 14 threads, and the post-route stage, the hold ECO (which had nothing to route), the final stage and the GDS 8 (runs/route-07). The base's sign-off, checks and views and the proof lie beside the revision's layout and add nothing to that chain.
 
 Settings by stage
 -----------------
@@ -351,7 +351,7 @@ Floorplan and scan check
    * - ``scan_chains``
      - 16 chains from ``scan_in[k]`` to ``scan_out[k]``, one clock each (``clk`` for 0 to 14, ``cfg_clk`` for 15), covering every scan flop but the spares, none ending on a synchroniser's first stage
    * - ``spares``
-     - the counts of the settings in every cluster, every spare placed, tied and dont_touch (a spare flop once its clock is connected), outputs open, and a spare gate of each kind within 20 um of every logic cell; prints the count and worst distance of each kind and the spares in each region
+     - the counts of the settings in every cluster, every spare placed, tied and dont_touch (a spare flop once it is on a leaf, and on the ``clk`` port net before), outputs open, and a spare gate of each kind within 20 um of every logic cell; prints the count and worst distance of each kind and the spares in each region
    * - ``routing_layers``
      - M2 to M7 in the settings
    * - ``slvt_share``

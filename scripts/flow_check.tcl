@@ -374,10 +374,21 @@ foreach inst [$block getInsts] {
       lappend spare_faults "$name/[$mterm getName] not on a spare tie net"
     }
   }
-  # a spare flop is dont_touch once it is on a clock leaf, and free of it before
-  set clocked [expr {$clock_net ne "" && $clock_net ne "NULL"}]
-  if {$kind eq "flop" ? [$inst isDoNotTouch] != $clocked : ![$inst isDoNotTouch]} {
-    lappend spare_faults "$name dont_touch [$inst isDoNotTouch] with clock pin [expr {$clocked ? {connected} : {open}}]"
+  # A spare flop is on the clk port net before the tree and free of dont_touch, and on a leaf buffer's
+  # net and dont_touch after it.
+  if {$kind eq "flop"} {
+    set on_leaf 0
+    set on_port 0
+    if {$clock_net ne "" && $clock_net ne "NULL"} {
+      set on_port [expr {[llength [$clock_net getBTerms]] > 0}]
+      set driver [$clock_net getFirstOutput]
+      set on_leaf [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+    }
+    if {!($on_port && ![$inst isDoNotTouch]) && !($on_leaf && [$inst isDoNotTouch])} {
+      lappend spare_faults "$name dont_touch [$inst isDoNotTouch], clock on [expr {$on_leaf ? {a leaf} : $on_port ? {the port} : {no clock}}]"
+    }
+  } elseif {![$inst isDoNotTouch]} {
+    lappend spare_faults "$name not dont_touch"
   }
 }
 set cluster_ids [lsort -unique -integer [lmap key [dict keys $clusters] {lindex [split $key .] 0}]]

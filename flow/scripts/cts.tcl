@@ -21,6 +21,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare flops are hung on a leaf after the tree (spare_clocks.tcl), not built into it
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    [$inst findITerm CLK] disconnect
+  }
+}
+
 # register trees of both clocks
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter

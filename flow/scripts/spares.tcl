@@ -259,6 +259,9 @@ if {[llength $unreachable]} {
 }
 
 # spares and their tie cells
+# Spare flops are clocked from the clk port until the tree stage hangs them on a leaf, so that every
+# register has a clock at every stage.
+set spare_clock_net [[$block findBTerm clk] getNet]
 set untouchable {}
 set count 0
 set area 0.0
@@ -306,6 +309,8 @@ foreach centre $centres {
     }
     if {$kind ne "flop"} {
       lappend untouchable $inst
+    } else {
+      [$inst findITerm CLK] connect $spare_clock_net
     }
   }
 }
