@@ -173,13 +173,40 @@ The flow's own final report read +27.89 ps of setup and +10.21 ps of hold, the s
 
 The four pins over the clock slew limit were spare flops. ``spare_clocks.tcl`` had hung each spare flop on the ungated leaf nearest to it, and the farthest stood 31.1 um from a pin of its leaf (25.1, 17.3 and 15.9 um for the next three), so the leaf's wire to it carried the slow edge. Spare flops farther than 5 um from their leaf now move beside its nearest pin before the tree stage legalises. On this placement, run through the tree stage again at 4 threads, 23 of the 54 flops moved, the farthest then stood 4.7 um from its leaf, and the flow check passed.
 
-The two exceptions are the hold false paths of ``rst_n`` and ``cfg_rst_n`` in functional mode. Their reason comment stood above the ``if`` that selects the flow's branch, and the branch grew by the virtual clocks of this release, so the comment no longer stood right above them. Each now has its own comment.
+The two exceptions are the hold false paths of ``rst_n`` and ``cfg_rst_n`` in functional mode. Their reason comment stood above the ``if`` that selects the flow's branch, and the branch grew by the virtual clocks of this release, so the comment no longer stood right above them. Each now has its own comment, and ``signoff run --only exceptions`` on the same layout with those constraints passed (3 of 3 items, 8 exceptions, 4 excepted endpoints).
 
 Neither fix has yet been through the layout. Since the constraints are an input of every stage from the floorplan on, and the spare flops move in the tree stage, the base is to be laid out again. The rest of ``make signoff`` was stopped after the flow and Vt checks, because its later targets would have rebuilt the base with the changed constraints. The clock, scan shift, four-state and views checks were therefore not run on this layout in that invocation. ``make scan-check`` had passed on its placed database (16 chains, 10,384 flops), and on a restitched tree in the trial on the placement of release 1.1 (runs/hold-02).
+
+Spare flop clocks at placement
+------------------------------
+
+CI on the commit with the moved spare flops failed in its early sign-off of the placed design, because the spare flops' clock pins were open until the tree stage::
+
+    FAIL  constrained  16 of 19 items passed, 134 s
+            fail clock/func: 54 register clock pins have no clock: spare_c0_flop_0/CLK, ...
+            fail registers: 54 registers are clocked in no mode: spare_c3_flop_0/CLK, ...
+
+The spare flops are now placed on the ``clk`` port net, and the tree stage takes them off it before the tree is built, as it does the SRAM clock pins, and hangs them on their leaves afterwards. Placement of this base run again with that change at 10 threads gave the same 54 clusters, the flow check passed, and ``signoff run --early`` on it passed (constrained 19 of 19). The tree stage run on it at 8 threads hung the 54 spare flops on 45 leaves and moved 23 of them beside their leaves, as before.
+
+Reordering revision on this base
+--------------------------------
+
+``make signoff`` laid out the reordering revision in the background from this base (``make eco-synth eco-gds``, 14 threads), beside the base's sign-off and later CI, so its times are not those of an idle machine. The layout stage ran from 11:44 to 13:50::
+
+    cells added 150, resized 1, moved 0
+    flops added 4 on clknet_leaf_103_clk_regs, hold buffers 0
+    scan chain 8: newest_tag_low 0 to 3 follow u_core.u_window.u_hold_match.newest_bank_set\[1\]_reg (flop 612 from scan_in[8]) ...
+    nets rerouted 275
+    incremental pass 1 with 184 nets routed again: stopped, stopped without a DRC report: [ERROR DRT-1231] Pin
+      u_core.u_window.g_entry\[10\].static_q\[10\]_reg/SI does not have access point; 1 nets more
+    incremental pass 2 with 185 nets routed again: clean
+    detailed route incremental in 2 passes, 185 nets routed again besides the change's: 0 markers, 0 antenna violations
+
+With the flow's worst slack now the design's, the layout stage repaired setup through the change itself: 17 endpoints short of its target on the placement estimate, one cell sized up, worst slack +19.4 to +40.1 ps. Once routed and extracted the change had +26.0 ps of setup at SS and +10.2 ps of hold at FF, so the Vt stage found no miss and made no swap (release 1.1 needed 39). The stopped first pass now reads as stopped, with the router's error (the wording has since been shortened to "stopped, no DRC report after ..."). Pass 2 took 52 minutes. ``make eco-count`` passed: 151 cells changed (150 added, 1 resized, none moved), the four new flops on an existing leaf and no clock cell added. The revision was not signed off, because its base is to be laid out again.
 
 Not checked
 -----------
 
-The per-iteration DRC reports were not written, so the markers of the first route were not located. The views of this base were not built, and its ``make release`` was not run.
+The per-iteration DRC reports were not written, so the markers of the first route were not located. The views of this base were not built, and its ``make release`` was not run. The revision's sign-off, scan shift, clock, four-state and views checks were not run on this base.
 
 doc/images/routed_route07.png shows this layout (``make image IMAGE_INPUT=build/flow/6_final.odb IMAGE_OUTPUT=doc/images/routed_route07.png IMAGE_WIRES=1``).

@@ -15,14 +15,14 @@ Release 1.1 is commit 76983b4, and it is the signed-off release. Its RTL, the re
 - The base revision (`mrigal_slc`): laid out by two invocations of `make signoff` on a clean checkout of commit 6ca9cc0 from an empty build folder (runs/route-06, runs/signoff-06), signed off again at 30f10f4 with the same figures, every project check and the restructuring proof passing (runs/eco-03), and `signoff run --release` passed on it (runs/release-02).
 - The reordering revision (`mrigal_slc_eco`): laid out by the layout ECO on the signed-off routed base at commit 76983b4 (`make eco-gds`, runs/eco-04), 150 cells added and the change routed incrementally, then 39 Vt swaps. `make eco-signoff` gave SIGNOFF PASS with every project check of the revision passing, and `signoff run --release` passed on it (runs/eco-04).
 
-Release 1.2 is in progress on main. Its flow restitches the scan chains by clock leaf after the tree, repairs hold again at global route, routes the hold ECO's change incrementally, times the reset inputs in the flow as sign-off does, and places 54 clusters of spare cells for metal-only fixes (doc/flow.rst, runs/hold-02). The base was laid out once with these changes (runs/route-07): 1,961 hold delay cells against 5,297, no change left for the hold ECO to route, the first detailed route 98 minutes at 14 threads, and the base to GDS in about 2 hours 20 minutes from placement. Its sign-off gave SIGNOFF FAIL on two items, both from changes of release 1.2: the clock slew at four spare flops that stood up to 31 um from their clock leaf (73.5 ps at TT against 60 ps), and two `set_false_path` lines of the functional constraints whose reason comment no longer stood right next to them. Every other check passed, among them setup (+27.9 ps at SS) and hold (+10.2 ps at FF) in both modes, equivalence, LVS, DRC and the project's flow check with its new spares item. Both causes are fixed in the flow (spare flops now move beside their leaf in the tree stage), but the base has not been laid out and signed off again with the fixes, and the reordering revision has not been signed off on the new base. The figures of release 1.2 therefore do not yet stand in the targets table.
+Release 1.2 is in progress on main. Its flow restitches the scan chains by clock leaf after the tree, repairs hold again at global route, routes the hold ECO's change incrementally, times the reset inputs in the flow as sign-off does, and places 54 clusters of spare cells for metal-only fixes (doc/flow.rst, runs/hold-02). The base was laid out once with these changes (runs/route-07): 1,961 hold delay cells against 5,297, no change left for the hold ECO to route, the first detailed route 98 minutes at 14 threads, and the base to GDS in about 2 hours 20 minutes from placement. Its sign-off gave SIGNOFF FAIL on two items, both from changes of release 1.2: the clock slew at four spare flops that stood up to 31 um from their clock leaf (73.5 ps at TT against 60 ps), and two `set_false_path` lines of the functional constraints whose reason comment no longer stood right next to them. Every other check passed, among them setup (+27.9 ps at SS) and hold (+10.2 ps at FF) in both modes, equivalence, LVS, DRC and the project's flow check with its new spares item. A third fault showed in CI's early sign-off of the placed design, whose spare flops had open clock pins until the tree stage; they are now clocked from the port at placement and hung on their leaves after the tree. All three are fixed in the flow (spare flops also move beside their leaf in the tree stage), and the fixes were run through placement, the early sign-off and the tree stage, but the base has not been laid out and signed off again with them. The reordering revision's layout stage ran once on the base of route-07 as a trial: its change routed incrementally in two passes (the first stopped on DRT-1231 and said so), the stage itself repaired setup through the change, and the routed change had +26.0 ps of setup at SS, so the Vt stage made no swap; 151 cells changed. It was not signed off. The figures of release 1.2 therefore do not yet stand in the targets table.
 
 RTL is frozen, with the outline that the specification's floorplan section derives, and the replacement state's restructuring is proved equal to the reference.
 
 Closed for release 1.1: every check of the sign-off command on both revisions, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the frozen check of the revision against the base, the bench on RTL and on both netlists, mutants and coverage; the project's flow, Vt, clock, scan shift, four-state and views checks on both, the restructuring proof, and the ECO cell count.
 
 Open:
-- Release 1.2: the base laid out again with the two fixes and signed off, the reordering revision laid out on it and signed off, and `make release` on both. The reordering revision's layout stage ran once on the base of route-07 as a trial of the new passes (runs/route-07).
+- Release 1.2: the base laid out again with the three fixes and signed off, the reordering revision laid out on it and signed off, and `make release` on both (runs/route-07).
 - `make signoff` has not run from a clean checkout with an empty build folder to its end as one invocation for release 1.2. With the stage times of route-07 its longest chain is estimated at about 5 hours 15 minutes on this machine (the base to GDS about 2 hours 35 minutes with synthesis, then the revision's layout beside the base's sign-off, then the revision's sign-off), against 4 hours 57 minutes measured for release 1.1 on a machine of this kind and about 7 hours 40 minutes on the slower machine of route-06.
 - The first detailed route spends 44 of its 98 minutes in iterations 1 and 2, which remove only a third of the markers left after iteration 0, and its last iterations ran on one or two threads for 18 minutes. Where those markers stand was not measured, since the router wrote no report per iteration (runs/route-07).
 - The revision's bench runs take 45 s in all; the sign-off notes that over 40 s slows its gate-level runs and mutants. This is a note of the command, not a bar.
