@@ -204,6 +204,15 @@ Reordering revision on this base
 
 With the flow's worst slack now the design's, the layout stage repaired setup through the change itself: 17 endpoints short of its target on the placement estimate, one cell sized up, worst slack +19.4 to +40.1 ps. Once routed and extracted the change had +26.0 ps of setup at SS and +10.2 ps of hold at FF, so the Vt stage found no miss and made no swap (release 1.1 needed 39). The stopped first pass now reads as stopped, with the router's error (the wording has since been shortened to "stopped, no DRC report after ..."). Pass 2 took 52 minutes. ``make eco-count`` passed: 151 cells changed (150 added, 1 resized, none moved), the four new flops on an existing leaf and no clock cell added. The revision was not signed off, because its base is to be laid out again.
 
+Restructuring proof
+-------------------
+
+The proof ran in the background of this ``make signoff`` from 11:43 and failed::
+
+    PROOF FAIL: neither the induction nor the bounded check finished
+
+The induction (``dprove``) ran into its 60-minute limit at 12:44, and the bounded check into its own at 13:44. The machine carried 20 to 24 runnable threads on its 15 cores over that time (the sign-off, the revision's route at 14 threads and CI). The RTL and the proof script are those of release 1.1, whose proof passed by induction in runs/eco-03, in about 57 minutes beside the base's sign-off. The 60-minute limit (``PROOF_MINUTES``) is therefore marginal on a loaded machine. The proof was not run again.
+
 Not checked
 -----------
 

@@ -25,6 +25,7 @@ Open:
 - Release 1.2: the base laid out again with the three fixes and signed off, the reordering revision laid out on it and signed off, and `make release` on both (runs/route-07).
 - `make signoff` has not run from a clean checkout with an empty build folder to its end as one invocation for release 1.2. With the stage times of route-07 its longest chain is estimated at about 5 hours 15 minutes on this machine (the base to GDS about 2 hours 35 minutes with synthesis, then the revision's layout beside the base's sign-off, then the revision's sign-off), against 4 hours 57 minutes measured for release 1.1 on a machine of this kind and about 7 hours 40 minutes on the slower machine of route-06.
 - The first detailed route spends 44 of its 98 minutes in iterations 1 and 2, which remove only a third of the markers left after iteration 0, and its last iterations ran on one or two threads for 18 minutes. Where those markers stand was not measured, since the router wrote no report per iteration (runs/route-07).
+- The restructuring proof did not finish within its 60-minute limits in the `make signoff` of route-07, on a machine loaded beyond its cores; in the runs of release 1.1 the induction passed in about 57 minutes. The limit (`PROOF_MINUTES`) is marginal, and the proof has not been run again since (runs/route-07).
 - The revision's bench runs take 45 s in all; the sign-off notes that over 40 s slows its gate-level runs and mutants. This is a note of the command, not a bar.
 
 ## Targets and results
