@@ -8,6 +8,10 @@ reference=${1:-reference}
 rtl_dir=${2:-rtl}
 depth=${PROOF_DEPTH:-90}
 work=${PROOF_WORK:-build/proof}
+# each proof step gets 120 minutes: the induction took about 57 minutes in release 1.1's runs and did not finish
+# within 60 in route-07's, on a machine loaded beyond its cores; the proof runs beside the layout, so the longer
+# limit does not lengthen make signoff's chain. A step that reaches its limit is still a failure.
+minutes=${PROOF_MINUTES:-120}
 trap '[ $? -eq 0 ] || echo "PROOF FAIL: see $work"' EXIT
 mkdir -p $work
 rm -rf $work/gold $work/gate
@@ -58,7 +62,7 @@ yosys -q -l $work/miter.log >/dev/null 2>&1 -p "
   write_aiger -zinit -map $work/miter.map $work/miter.aig"
 
 # induction with latch correspondence first (dprove, for a one-output miter); where it leaves the question open, a bounded check of the given depth
-timeout ${PROOF_MINUTES:-60}m yosys-abc -c "read_aiger $work/miter.aig; strash; dprove -v; print_status" > $work/prove.log 2>&1 || true
+timeout ${minutes}m yosys-abc -c "read_aiger $work/miter.aig; strash; dprove -v; print_status" > $work/prove.log 2>&1 || true
 if grep -q "Networks are equivalent" $work/prove.log; then
   echo "PROOF PASS: equal to $reference at WINDOW_DEPTH $depth_setting in every cycle from the zero state (induction, so beyond $depth global-clock steps)"
   exit 0
@@ -68,7 +72,7 @@ if grep -q "NOT EQUIVALENT\|Networks are not equivalent\|asserted in frame" $wor
   echo "PROOF FAIL: the RTL differs from $reference"
   exit 1
 fi
-timeout ${PROOF_MINUTES:-60}m yosys-abc -c "read_aiger $work/miter.aig; strash; scorr; bmc3 -F $depth -v; print_status" > $work/bmc.log 2>&1 || true
+timeout ${minutes}m yosys-abc -c "read_aiger $work/miter.aig; strash; scorr; bmc3 -F $depth -v; print_status" > $work/bmc.log 2>&1 || true
 if grep -q "was asserted" $work/bmc.log; then
   grep -m1 "asserted" $work/bmc.log
   echo "PROOF FAIL: the RTL differs from $reference within $depth global-clock steps"
