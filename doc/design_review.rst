@@ -182,22 +182,22 @@ Release 1.1 was read against its run records after it was signed off. Each findi
      - The chains were stitched by location before the tree existed, so only 3,351 of the 10,368 links joined flops of one leaf. 1,252 of the 2,340 hold misses at FF before repair were scan links between leaves, and 56% of the hold buffers drove nothing but a scan input.
      - medium
      - The tree stage restitches the chains by leaf and clock gate (``scan_restitch.tcl``), keeping 16 balanced chains, ``cfg_clk`` on its own and no chain ending on a synchroniser's first stage.
-     - runs/hold-02, runs/route-07, ``make scan-check``
+     - runs/hold-02, runs/route-07, runs/route-08 (1,244 endpoints short and 1,718 delay cells at the tree stage, against 4,677 and 5,170), ``make scan-check`` on the final database
    * - L2
      - The hold ECO placed about 155 delay cells on the routed database and then removed every signal wire and routed the block again from the guides (87.5 minutes in route-06).
      - medium
      - Hold is repaired again at global route to a margin taken from the correlation of global-route and extracted hold, and the hold ECO routes only its change on the kept wires in passes, with the route from the guides as a fallback that its report names.
-     - runs/hold-02, runs/route-07
+     - runs/hold-02, runs/route-07, runs/route-08 (2 delay cells in the hold ECO, routed incrementally in one clean pass in 48 minutes)
    * - L3
      - The first detailed route took 64 minutes on one machine and 128 on another at 10 threads, with no record of where its iterations were spent, and ran at another thread count than the ECO routes.
      - low
-     - Every detailed route runs at ``ROUTE_THREADS``. The first route's iterations are read by marker type, layer and time in the run record.
-     - runs/route-07
+     - Every detailed route runs at ``ROUTE_THREADS``. The first route's iterations are read by marker type, layer, time and place (``scripts/drc_markers.py``) in the run record. The markers of iterations 1 and 2 spread over the dense logic and move between iterations, and the last few stand at the supply's M3 via pads; no change has been made at either cause, and the item stays open.
+     - runs/route-07, runs/route-08
    * - L4
      - The flow's final report read -87.85 ps of setup on the reset inputs, which sign-off does not see, so the revision's layout ECO took a setup target of 0 and repaired nothing, and a Vt stage after the route made up for it.
      - medium
      - The late edge of each reset input comes from a virtual clock without latency in the flow's constraints. The Vt stage swaps only where extraction leaves a setup miss.
-     - runs/hold-02 (+15.79 ps in the flow against +15.8 ps in sign-off on the same layout)
+     - runs/hold-02 (+15.79 ps in the flow against +15.8 ps in sign-off on the same layout), runs/route-08 (+14.86 ps and +11.30 ps in the flow, the sign-off's worst setup and hold)
    * - L5
      - A route pass that stopped on DRT-1231 wrote no DRC report, and the layout stage's summary read "0 markers" for it.
      - low
@@ -207,9 +207,9 @@ Release 1.1 was read against its run records after it was signed off. Each findi
      - The base carried no spare cells, so a fix after the base layers are released could not be made in metal only.
      - high
      - 54 clusters of spare gates and flops, tied, dont_touch and within 20 um of every logic cell, with their list in the hand-off views.
-     - flow check item ``spares`` (fails on a placement without spares), doc/integration.rst
+     - flow check item ``spares`` (fails on a placement without spares), runs/route-08 (clock slew 41.8 ps with the spare flops by their leaves), doc/integration.rst
    * - L7
      - The integration page gave ``cfg_clk`` 2.3 ps outside the 20 ps match (route-05) and named signoff-05 for the arrivals and drop, while the signed-off layout had it 9.7 ps apart.
      - low
      - Every page names the runs of the layout it describes.
-     - doc/integration.rst, README
+     - doc/integration.rst (route-08's figures), README

@@ -272,7 +272,7 @@ Setup is then repaired with the slow corner alone, and hold in a session of its 
 Routing
 -------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity adjustments of 0.5 on M2, 0.3 on M3 and M4 and 0.2 above. Setup is not repaired at this stage, because setup repair made no progress with every move routed again (runs/route-01). Hold is repaired on the global-route parasitics, incrementally routed, so that few misses reach the routed database. Delay cells (``HB4xp67``) first go in front of the first synchroniser stage of each reset until its shift-mode hold has 10 ps of margin, because hold repair does not buffer those port paths. The rest is repaired to a margin of 14 ps, the hold ECO's 10 ps plus 4 ps for the spread between the global-route estimate and the extracted wires, and a delay cell is taken only where setup keeps 100 ps, about an HB4's delay at SS, because with no setup margin hold repair put one on the ``xlt_ready`` load tree where setup had less than the cell's delay (runs/route-05). On the databases of runs/route-06, hold at FF fell from the global-route estimate to the extracted wires by 4.9 ps at the first percentile of endpoints (median 0.4 ps), and a 14 ps margin would have left 4 endpoints short of 10 ps once extracted (runs/hold-02). The guides are then written for the detailed router, which runs on the same layers. Its log gives the markers of each iteration by type and layer. The router is also asked for a DRC report every iteration (``-drc_report_iter_step 1``), but in this OpenROAD version it wrote none before the end of the route (runs/route-07).
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity adjustments of 0.5 on M2, 0.3 on M3 and M4 and 0.2 above. Setup is not repaired at this stage, because setup repair made no progress with every move routed again (runs/route-01). Hold is repaired on the global-route parasitics, incrementally routed, so that few misses reach the routed database. Delay cells (``HB4xp67``) first go in front of the first synchroniser stage of each reset until its shift-mode hold has 10 ps of margin, because hold repair does not buffer those port paths. The rest is repaired to a margin of 14 ps, the hold ECO's 10 ps plus 4 ps for the spread between the global-route estimate and the extracted wires, and a delay cell is taken only where setup keeps 100 ps, about an HB4's delay at SS, because with no setup margin hold repair put one on the ``xlt_ready`` load tree where setup had less than the cell's delay (runs/route-05). On the databases of runs/route-06, hold at FF fell from the global-route estimate to the extracted wires by 4.9 ps at the first percentile of endpoints (median 0.4 ps), and a 14 ps margin would have left 4 endpoints short of 10 ps once extracted (runs/hold-02). The guides are then written for the detailed router, which runs on the same layers. Its log gives the markers of each iteration by type and layer, and the router writes a DRC report after every iteration (``-drc_report_iter_step 1``, as ``route_drc.rpt-<n>.rpt``), which ``scripts/drc_markers.py`` summarises by type, layer and 25 um bin, with the share that stands where a marker of the iteration before stood. In route-08 the markers after iterations 1 and 2 stood over the whole logic area, roughly in proportion to its cell density, and moved from one iteration to the next; the six that outlived iteration 3 (three iterations, then a stubborn-tiles iteration of about six minutes) each touched or stood within 40 nm of the M3 pad (100 x 28 nm) of a supply via stack from the rails up to the M5 straps (runs/route-08). No change has been made at either cause.
 
 The post-route stage (``route_repair.tcl``) places the fillers, writes the database, then extracts the routed wires and reports timing for both corners. The database is written first because extraction drops the router's patch metal from the database in memory, which left thousands of opens and shorts in runs/signoff-03. The hold ECO (``route_eco.tcl``) starts from that database in a new session and reads the extracted parasitics for both corners. Before any repair it matches ``cfg_clk`` to ``clk`` again on the extracted wires (``clock_rematch.tcl``), because the tree stage matches the two on the placement estimate, and once extracted ``cfg_clk`` reached its registers 22.3 ps after ``clk`` at SS against the specification's 20 ps (runs/route-05). The ``BUFx4`` delay buffers at the ``cfg_clk`` port are swapped to their SLVT twins one at a time, from the port inwards, until the mean arrivals at SS lie within 10 ps, half the tolerance. A swap keeps footprint and pins, so the wires and their parasitics stay valid, and the hold repair that follows sees the new arrival. The stage then repairs the hold misses left on the extracted wires with a 10 ps margin, in the same way as at global route, and legalises only the new cells, the others being locked.
 
@@ -283,11 +283,11 @@ The final stage writes the database, the DEF and the netlist before any parasiti
 Reordering ECO
 --------------
 
-The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. The wires of the change's nets are removed (273 nets), and the change is routed incrementally on the kept wires, in passes of ``eco_incremental_iterations`` iterations (10), each in a session of its own that starts from the placed change. Each pass also removes the wires of the 184 clock nets that carry the tree's non-default rule: kept, they read as spacing markers against the rails on M1 and M2, 639 of the 776 markers that two iterations left without that removal (runs/eco-04), and the earlier tries without it left 1,478 markers at 60% of the first iteration (runs/eco-01) or stopped on DRT-1231 in the third (runs/eco-03). A pass that fails names the nets of its DRC markers and of any pin without an access point (DRT-1231), and the next pass removes their wires too, up to ``eco_incremental_passes`` (3); if no pass routes clean, every signal net is routed again from the guides, as in the hold ECO. On the signed-off base the first pass stopped in its third iteration on DRT-1231 at the D pin of ``u_core.u_tracker.g_entry[0].address_q[10]_reg``, 1.9 um from a new cell, as in eco-03; the second, with that pin's net added, routed clean in five iterations. The two passes took 83 minutes at 14 threads, against two hours for the route from the guides (runs/eco-02, runs/eco-04). The summary line of a pass that stopped on DRT-1231 reads "0 markers", since the router wrote no DRC report; the stage's log names the stop. The stage holds setup through the change to the start's worst slack on the placement estimate, but that worst slack is the reset max-delay paths' artefact of the scan-free constraints (-100.9 ps), so the target fell to 0 and nothing was resized; once routed and extracted the change missed by 12.1 ps at SS after the route from the guides (runs/eco-02) and by 7.6 ps after the incremental route (runs/eco-04). A second stage, ``flow/scripts/eco_vt.tcl`` (``make eco-vt``, settings in ``flow/settings/eco_vt.tcl``), therefore extracts the routed database and, on every path of the ``clk`` and ``cfg_clk`` groups short of 10 ps at SS, swaps the new cells and the base's combinational cells (clock and hold delay cells aside) to their SLVT twins. A swap keeps footprint and pins, so no wire changes and no cell moves; each swapped cell of the base counts as resized. The stage fails if setup at SS or hold at either corner is then negative. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01).
+The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. The wires of the change's nets are removed (273 nets), and the change is routed incrementally on the kept wires, in passes of ``eco_incremental_iterations`` iterations (10), each in a session of its own that starts from the placed change. Each pass also removes the wires of the 184 clock nets that carry the tree's non-default rule: kept, they read as spacing markers against the rails on M1 and M2, 639 of the 776 markers that two iterations left without that removal (runs/eco-04), and the earlier tries without it left 1,478 markers at 60% of the first iteration (runs/eco-01) or stopped on DRT-1231 in the third (runs/eco-03). A pass that fails names the nets of its DRC markers and of any pin without an access point (DRT-1231), and the next pass removes their wires too, up to ``eco_incremental_passes`` (3); if no pass routes clean, every signal net is routed again from the guides, as in the hold ECO. On the signed-off base of release 1.1 the first pass stopped in its third iteration on DRT-1231 at the D pin of ``u_core.u_tracker.g_entry[0].address_q[10]_reg``, 1.9 um from a new cell, as in eco-03, and the second, with that pin's net added, routed clean in five iterations; the two passes took 83 minutes at 14 threads, against two hours for the route from the guides (runs/eco-02, runs/eco-04). A pass that stops now counts as failed and its summary names the router's error (``route_passes.tcl``). On the base of release 1.2 the first pass routed clean in 50 minutes (runs/route-08). The stage holds setup through the change to the start's worst slack on the placement estimate, which since release 1.2 is the design's own: on the base of route-08 the change placed left 19.4 ps against the start's 40.1 ps, and one resize brought it back to 40.1 ps. In release 1.1 that worst slack was the reset max-delay paths' artefact of the scan-free constraints (-100.9 ps), so the target fell to 0 and nothing was resized, and once routed and extracted the change missed by 12.1 ps at SS after the route from the guides (runs/eco-02) and by 7.6 ps after the incremental route (runs/eco-04). A second stage, ``flow/scripts/eco_vt.tcl`` (``make eco-vt``, settings in ``flow/settings/eco_vt.tcl``), extracts the routed database and, if a path of the ``clk`` or ``cfg_clk`` groups is then short of 10 ps at SS, swaps the new cells and the base's combinational cells on it (clock and hold delay cells aside) to their SLVT twins; it made 39 swaps in release 1.1 and none in route-08, where the change had +25.4 ps at SS once extracted. A swap keeps footprint and pins, so no wire changes and no cell moves; each swapped cell of the base counts as resized. The stage fails if setup at SS or hold at either corner is then negative. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01).
 
 ``make signoff`` starts the restructuring proof in the background, since it reads only the RTL, and builds the base to GDS. It then starts the reordering revision's layout (``make eco-synth eco-gds``, at ``ECO_THREADS``) in the background while the base goes through the sign-off command and the project's checks, waits for the proof, whose last lines it prints from ``build/proof.log``, and signs off the revision (``make eco-signoff``) once its layout is done, so that the two levels' records in ``runs/signoff.csv`` are written one after the other. The background layout runs with ``make -o`` on the base's final database and GDS, so that it does not check the base's stages while the foreground brings them up to date; its log is ``build/eco/layout.log``. The command fails if any of its parts fails; a part that fails does not stop the others, except the base's flow, on which every later part rests. ``make release`` then runs the sign-off command with ``--release`` on both levels side by side, each with its own folder under ``build/release/`` so that the sign-off runs' logs stay.
 
-Along the longest chain of a clean checkout, release 1.1 took about 7 hours 40 minutes on the slower machine of route-06: the base to GDS about 4 hours 35 minutes (detailed route 128 minutes at 10 threads, the hold ECO's route from the guides 88 minutes at 14), the revision's layout about 1 hour 35 minutes and its sign-off and checks about an hour and a half (runs/route-06, runs/eco-04). One clean run of release 1.1 on a machine of this kind took 4 hours 57 minutes. In the flow of release 1.2 the base took about 2 hours 20 minutes from placement to GDS on this machine: placement 7 minutes, the tree stages 13, global route with its hold repair 5, the first detailed route 98 at 14 threads, and the post-route stage, the hold ECO (which had nothing to route), the final stage and the GDS 8 (runs/route-07). The base's sign-off, checks and views and the proof lie beside the revision's layout and add nothing to that chain.
+Along the longest chain of a clean checkout, release 1.2 took 5 hours 21 minutes on a 15-core machine (runs/route-08): the base to GDS 2 hours 58 minutes (synthesis 2 minutes, placement 6, the tree stages 15, global route with its hold repair 7, the first detailed route 90 with pin access, the hold ECO 52, of which 48 in its route pass), the revision's layout 63 minutes beside the base's sign-off and checks (53 minutes), then the revision's sign-off 66 minutes and its checks and views 15. The two route passes of the ECO stages, 48 and 50 minutes for changes of 2 and 150 cells, are mostly the 184 clock nets with the non-default rule that each pass removes and routes again. Release 1.1 took 4 hours 57 minutes on the same kind of machine and about 7 hours 40 minutes on the slower machine of route-06 (runs/route-06, runs/eco-04).
 
 Settings by stage
 -----------------

@@ -8,7 +8,7 @@ Clocks
 
 ``clk`` runs at up to 900 MHz (1.111 ns). ``cfg_clk`` must be ``clk`` divided by two, with its rising edges aligned with every other rising edge of ``clk``, and it must reach the block's ``cfg_clk`` pin in phase with ``clk`` at its pin. The two clocks are timed together. No asynchronous clock crosses the block boundary.
 
-The port budgets count from the clock arrival at a reference register, one whose arrival is the mean of its clock's registers. The views name it and give its early and late arrival for each corner (``mrigal_slc_arrival.txt``), which the parent must add to the budgets when it times the boundary. On the signed-off base of release 1.1 (runs/route-06, runs/signoff-06) the mean register arrival is:
+The port budgets count from the clock arrival at a reference register, one whose arrival is the mean of its clock's registers. The views name it and give its early and late arrival for each corner (``mrigal_slc_arrival.txt``), which the parent must add to the budgets when it times the boundary. On the signed-off base of release 1.2 (runs/route-08, the project's clock check on the final database) the mean register arrival is:
 
 .. list-table::
    :header-rows: 1
@@ -16,17 +16,17 @@ The port budgets count from the clock arrival at a reference register, one whose
    * - Clock
      - SS
      - FF
-   * - ``clk`` (10,139 registers)
-     - 386.3 ps
-     - 231.6 ps
+   * - ``clk`` (10,193 registers, the 54 spare flops among them)
+     - 387.6 ps
+     - 233.6 ps
    * - ``cfg_clk`` (245 registers)
-     - 395.9 ps
-     - 232.2 ps
+     - 395.2 ps
+     - 231.9 ps
    * - SRAM clock pins (20)
-     - 424.5 ps
-     - 266.8 ps
+     - 421.7 ps
+     - 265.4 ps
 
-The specification matches ``cfg_clk`` to ``clk`` within 20 ps. On the signed-off base ``cfg_clk`` reaches its registers 9.7 ps after ``clk`` at SS and 0.6 ps after it at FF (runs/route-06).
+The specification matches ``cfg_clk`` to ``clk`` within 20 ps. On the signed-off base ``cfg_clk`` reaches its registers 7.5 ps after ``clk`` at SS and 1.7 ps before it at FF (runs/route-08).
 
 Resets
 ------
@@ -46,7 +46,7 @@ The bus passes the block with a fixed latency of two ``clk`` cycles and is never
 Power
 -----
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, twelve of each, 1.6 um wide at a pitch of 21.6 um, running the full height of the block. They are the feed points: the block's static drop is judged with every strap fed along its length, and the parent grid must continue its M9 mesh over the block on those straps. The block's share of the 2% static drop, measured from M9 down on the signed-off base at the workload's power (97.3 mW at TT), is 1.13% on ``VDD`` and 1.16% on ``VSS`` (runs/signoff-06). The parent's own drop down to M9 comes on top and must stay within the rest.
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, twelve of each, 1.6 um wide at a pitch of 21.6 um, running the full height of the block. They are the feed points: the block's static drop is judged with every strap fed along its length, and the parent grid must continue its M9 mesh over the block on those straps. The block's share of the 2% static drop, measured from M9 down on the signed-off base at the workload's power (97.3 mW at TT), is 1.13% on ``VDD`` and 1.18% on ``VSS`` (runs/route-08). The parent's own drop down to M9 comes on top and must stay within the rest.
 
 Configuration
 -------------
@@ -61,7 +61,7 @@ Test
 Spare cells
 -----------
 
-From release 1.2 the base contains 54 clusters of spare cells (runs/route-07), placed over the whole standard-cell area, so that a functional fix can be made in the metal layers alone. Every logic cell has a spare gate of each kind within 20 um.
+From release 1.2 the base contains 54 clusters of spare cells (runs/route-07, runs/route-08), placed over the whole standard-cell area, so that a functional fix can be made in the metal layers alone. Every logic cell has a spare gate of each kind within 20 um.
 
 .. list-table::
    :header-rows: 1

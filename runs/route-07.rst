@@ -126,6 +126,8 @@ After iteration 0 the markers were those of route-06 in kind and number (21,413 
 
 The router was also asked for a DRC report after each iteration (``-drc_report_iter_step 1``), so that the markers could be located, but it wrote none, and the final report is empty on a clean route. Where the markers of the first iterations stand was therefore not measured, and no change was made to pin access, padding or layer adjustments. The first route took 98 minutes at 14 threads here, against 121 at 10 threads in route-06 on a slower machine and 64 at 10 threads in route-05.
 
+Correction (route-08): the reports were written, as ``route_drc.rpt-1.rpt`` to ``route_drc.rpt-7.rpt`` in the reports folder, and the paragraph above is wrong on that point. Read with ``scripts/drc_markers.py``, they show what route-08's show: the markers after iterations 1 and 2 spread over the whole logic area, and the seven that outlived iteration 3 all M3 spacing between a signal wire (in one case a clock net) and ``VDD`` or ``VSS``, which in route-08 were each found to touch the M3 pad of a supply via stack.
+
 Sign-off
 --------
 

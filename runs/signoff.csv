@@ -7,19 +7,19 @@ mrigal_slc,bench_hit_phase_start_ns,4206
 mrigal_slc,bench_hit_throughput_pct,100
 mrigal_slc,bench_install_hit_rate_pct,100
 mrigal_slc,bench_tracker_busy_hit_rate_pct,100
-mrigal_slc,cell_area_um2,9022.34
+mrigal_slc,cell_area_um2,8804.73
 mrigal_slc,core_area_um2,31046.1
 mrigal_slc,die_area_um2,33148
 mrigal_slc,excepted_endpoints,4
 mrigal_slc,exceptions,8
-mrigal_slc,hold_slack_ns,0.009272
+mrigal_slc,hold_slack_ns,0.011304
 mrigal_slc,max_delays_ns,0.555
 mrigal_slc,period_ns,1.111
-mrigal_slc,power_mw,97.3472
-mrigal_slc,setup_slack_ns,0.015789
+mrigal_slc,power_mw,97.3299
+mrigal_slc,setup_slack_ns,0.014856
 mrigal_slc,synth_cells,47840
 mrigal_slc,timed_endpoints,45308
-mrigal_slc,wire_length_um,566494
+mrigal_slc,wire_length_um,562761
 mrigal_slc_eco,bench_cycles,11559
 mrigal_slc_eco,bench_desc_commit_cycles_max,5
 mrigal_slc_eco,bench_hit_latency_cycles,6
@@ -28,16 +28,16 @@ mrigal_slc_eco,bench_hit_phase_start_ns,4206
 mrigal_slc_eco,bench_hit_throughput_pct,100
 mrigal_slc_eco,bench_install_hit_rate_pct,100
 mrigal_slc_eco,bench_tracker_busy_hit_rate_pct,100
-mrigal_slc_eco,cell_area_um2,9043.67
+mrigal_slc_eco,cell_area_um2,8826.08
 mrigal_slc_eco,core_area_um2,31046.1
 mrigal_slc_eco,die_area_um2,33148
 mrigal_slc_eco,excepted_endpoints,4
 mrigal_slc_eco,exceptions,8
-mrigal_slc_eco,hold_slack_ns,0.008989
+mrigal_slc_eco,hold_slack_ns,0.011279
 mrigal_slc_eco,max_delays_ns,0.555
 mrigal_slc_eco,period_ns,1.111
-mrigal_slc_eco,power_mw,97.4451
-mrigal_slc_eco,setup_slack_ns,0.01819
+mrigal_slc_eco,power_mw,97.4275
+mrigal_slc_eco,setup_slack_ns,0.014689
 mrigal_slc_eco,synth_cells,48051
 mrigal_slc_eco,timed_endpoints,45324
-mrigal_slc_eco,wire_length_um,571614
+mrigal_slc_eco,wire_length_um,567760
