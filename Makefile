@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 YOSYS := yosys
 
 .DELETE_ON_ERROR:
-.PHONY: route-pass-test ir-estimate synth floorplan pdn place cts-tree cts cts-hold grt route route-repair route-eco final gds flow-check vt-check clock-check scan-check xcheck early image proof signoff release ci clean-flow FORCE
+.PHONY: route-pass-test drc-markers-test ir-estimate synth floorplan pdn place cts-tree cts cts-hold grt route route-repair route-eco final gds flow-check vt-check clock-check scan-check xcheck early image proof signoff release ci clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -250,9 +250,13 @@ release:
 route-pass-test:
 	tclsh tests/route_pass_test.tcl
 
+# the router's marker summary on recorded cases, one with an unparsed line
+drc-markers-test:
+	tests/drc_markers_test.sh
+
 ci:
 	signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage
-	$(MAKE) xcheck route-pass-test
+	$(MAKE) xcheck route-pass-test drc-markers-test
 	$(MAKE) place flow-check early
 
 clean-flow:

@@ -69,7 +69,7 @@ The project needs the installed `signoff` command, which is its sign-off, with Y
 
     make ci
 
-This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), the test of the route-pass outcome on recorded cases (`make route-pass-test`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It passed in 21 minutes in CI at commit 2ce00b8, and in 21.6 minutes in a local run of `.ci/run` on a clean clone of commit c0c8c12 on this 15-core machine. `make signoff` starts the restructuring proof in the background, builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision in the background from the base's routed database (`make eco-synth eco-gds`), which it then signs off with `make eco-signoff` (sign-off, cell count, scan shift, clock and four-state checks, flow and Vt checks, views). `make release` runs the sign-off command with `--release` on both levels side by side. From a clean checkout on this 15-core machine, `make signoff` took 5 hours 21 minutes (runs/route-08): the base to GDS 2 hours 58 minutes (detailed route 85 minutes, the hold ECO's incremental route 48), then the base's sign-off (38 minutes) and checks (15) beside the revision's layout (63 minutes), then the revision's sign-off (66 minutes) and checks (15); the restructuring proof ran beside the base's flow in 65 minutes. Every detailed route runs at `ROUTE_THREADS` (14), the count of the release, since the router repeats exactly only at a fixed count; the other stages run at `NUM_THREADS` (10). `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, the Vt stage, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
+This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), the test of the route-pass outcome on recorded cases (`make route-pass-test`), the test of the router's marker summary on two recorded reports, one with an unparsed line (`make drc-markers-test`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It passed in 21 minutes in CI at commit 2ce00b8, and in 21.6 minutes in a local run of `.ci/run` on a clean clone of commit c0c8c12 on this 15-core machine. `make signoff` starts the restructuring proof in the background, builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision in the background from the base's routed database (`make eco-synth eco-gds`), which it then signs off with `make eco-signoff` (sign-off, cell count, scan shift, clock and four-state checks, flow and Vt checks, views). `make release` runs the sign-off command with `--release` on both levels side by side. From a clean checkout on this 15-core machine, `make signoff` took 5 hours 21 minutes (runs/route-08): the base to GDS 2 hours 58 minutes (detailed route 85 minutes, the hold ECO's incremental route 48), then the base's sign-off (38 minutes) and checks (15) beside the revision's layout (63 minutes), then the revision's sign-off (66 minutes) and checks (15); the restructuring proof ran beside the base's flow in 65 minutes. Every detailed route runs at `ROUTE_THREADS` (14), the count of the release, since the router repeats exactly only at a fixed count; the other stages run at `NUM_THREADS` (10). `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, the Vt stage, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
 
 ## Layout of the repository
 
@@ -80,8 +80,8 @@ This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,
 | tb/ | testbench and reference model |
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD stage scripts and their settings |
-| scripts/ | floorplan, Vt and clock checks, static drop estimate and map, scan shift and four-state simulations, restructuring proof, hand-off view check, ECO synthesis, patching and cell count |
+| scripts/ | floorplan, Vt and clock checks, static drop estimate and map, scan shift and four-state simulations, restructuring proof, hand-off view check, ECO synthesis, patching and cell count, and the summary of the router's per-iteration DRC reports (`drc_markers.py`) |
 | eco/ | patches of the reordering revision, applied to a copy |
 | models/ | Murphi models of the miss protocol |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| tests/ | testbenches of the scan shift and four-state checks and the route-pass test; tests/proof/ holds the clock-gate and macro stand-ins that the proof reads, tests/cases/ the parent netlist of the view check and the route-pass cases |
+| tests/ | testbenches of the scan shift and four-state checks and the route-pass test; tests/proof/ holds the clock-gate and macro stand-ins that the proof reads, tests/cases/ the parent netlist of the view check, the route-pass cases and the marker-summary cases |
