@@ -294,3 +294,5 @@ What limits the chain
 ---------------------
 
 The chain took 5 hours 21 minutes, against 4 hours 57 minutes for the clean run of release 1.1 on this kind of machine, so release 1.2 did not shorten it. The first detailed route was 85 minutes, the hold ECO 52 and the revision's layout 63, and the revision's sign-off 66 with its checks 15 after it. The two ECO route passes (48 and 50 minutes) are mostly spent on the 184 clock nets with the non-default rule, which each pass removes and routes again because their kept wires read as spacing markers against the rails (runs/eco-04), however small the change: two delay cells in the base took as long as the revision's 150 cells. The revision's project checks (15 minutes) run after its sign-off though they do not depend on it. These are listed as open; neither was changed in this release.
+
+``make release`` then passed on this build in 70 minutes (runs/release-03).

@@ -35,3 +35,4 @@ eco-04,revision change routed incrementally on the kept wires in two passes (clo
 hold-02,study on the route-06 databases: reset inputs launched from virtual clocks in the flow's constraints (flow WNS +15.79 ps as sign-off's +15.8); hold at global route against extracted (14 ps margin chosen); chains restitched by leaf (tree-stage hold cells 1729 against 5170),,,,,,,,runs/hold-02.rst
 route-07,base of release 1.2 to GDS (chains restitched by leaf; hold repaired at global route; hold ECO changed nothing; 54 spare clusters); sign-off FAIL on clock slew at 4 spare flops and 2 exception comments (both fixed in the flow; not yet laid out again),+27.9 (sign-off),0,+10.2 (sign-off FF; both modes),0,0,8804 (sign-off cell area),56.3,runs/route-07.rst
 route-08,release 1.2: one make signoff from a clean checkout of 9d6dc29 with an empty build folder in 5 h 21 min; SIGNOFF PASS at mrigal_slc and mrigal_slc_eco with every project check and the proof; 1969 hold delay cells; hold ECO 2 cells routed incrementally in one pass; the revision routed in one pass with no Vt swap,+14.9 (sign-off),0,+11.3 (sign-off FF; both modes),0,0,8805 (sign-off cell area),56.3,runs/route-08.rst
+release-03,make release at 9d6dc29 on the build of route-08: SIGNOFF PASS at mrigal_slc and mrigal_slc_eco under the release bars (record 23 of 23 each) in 70 min,,,,,,,,runs/release-03.rst

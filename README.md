@@ -10,7 +10,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-Release 1.2 is signed off: both revisions give SIGNOFF PASS at 900 MHz with every target met. Its figures come from one `make signoff` on a clean clone of commit 9d6dc29 with an empty build folder, at the default thread counts, which ran to its end as one invocation in 5 hours 21 minutes on a 15-core machine (runs/route-08); `make release` was then started on that build and has not yet finished. Commits after 9d6dc29 change only documents, run records, runs/signoff.csv as that run wrote it, and a report script that the flow does not run. To build release 1.2, run `make signoff` and then `make release` from an empty build folder.
+Release 1.2 is commit 9d6dc29, and it is signed off: both revisions give SIGNOFF PASS at 900 MHz with every target met. Its figures come from one `make signoff` on a clean clone of that commit with an empty build folder, at the default thread counts, which ran to its end as one invocation in 5 hours 21 minutes on a 15-core machine (runs/route-08); `make release` then passed on that build in 70 minutes (runs/release-03). Commits after 9d6dc29 change only documents, run records, runs/signoff.csv as that run wrote it, and a report script that the flow does not run. To build release 1.2, run `make signoff` and then `make release` from an empty build folder.
 
 Release 1.2 differs from release 1.1 in its layout flow alone: the RTL, the revision's patches and the sign-off configuration are those of release 1.1, and the functional constraints differ only in the branch that the flow reads. The flow now restitches the scan chains by clock leaf after the tree, repairs hold again at global route, routes the hold ECO's change incrementally, times the reset inputs in the flow as sign-off does, and places spare cells for metal-only fixes (doc/flow.rst, runs/hold-02, runs/route-07, runs/route-08):
 
@@ -22,10 +22,9 @@ Release 1.1 is commit 76983b4. To build it, check out 76983b4 and run `make sign
 
 RTL is frozen, with the outline that the specification's floorplan section derives, and the replacement state's restructuring is proved equal to the reference.
 
-Closed for release 1.2: every check of the sign-off command on both revisions, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the frozen check of the revision against the base, the bench on RTL and on both netlists, mutants and coverage; the project's flow (with its spares item), Vt, clock, scan shift, four-state and views checks on both, the restructuring proof, and the ECO cell count; and, for release 1.1, the release bars on both.
+Closed for release 1.2: every check of the sign-off command on both revisions, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the frozen check of the revision against the base, the bench on RTL and on both netlists, mutants and coverage; the project's flow (with its spares item), Vt, clock, scan shift, four-state and views checks on both, the restructuring proof, and the ECO cell count; and the release bars on both.
 
 Open:
-- The release bars (`make release`) on the layouts of release 1.2 have not yet passed.
 - The clean chain of `make signoff` took 5 hours 21 minutes, against 4 hours 57 minutes for release 1.1 on this kind of machine: the fixes of release 1.2 did not shorten it. Most of it is the first detailed route (85 minutes), the two ECO route passes (48 and 50 minutes, see below) and the revision's sign-off (66 minutes), with the revision's project checks (15 minutes) after it though they do not depend on it (runs/route-08).
 - The first detailed route takes 85 minutes at 14 threads, 46 of them in iterations 1 and 2, which take the markers only from 3,594 to 3,051. Those markers (mostly M2 end-of-line keep-out and M3 spacing) stand over the whole logic area and move from one iteration to the next; the six that outlive iteration 3 each touch or stand within 40 nm of the M3 pad of a supply via stack. No change has been made at either cause (runs/route-08).
 - Each incremental route pass removes and routes again the 184 clock nets with the tree's non-default rule, so the hold ECO took 48 minutes to route two delay cells, and the revision's change took 50 minutes in one clean pass (runs/route-08).
@@ -59,7 +58,7 @@ The layouts of both revisions and every figure below come from the `make signoff
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built; every port within its budget, least margin 56.8 ps on `xlt_ready` at SS (setup) and 11.9 ps on `axi_wstrb[1]` at FF (hold) | built by `make eco-views`; every port within its budget, least margin 54.4 ps on `xlt_ready` at SS (setup) and 11.9 ps on `axi_wstrb[1]` at FF (hold) | route-08 |
 | Spare cells | (release 1.2) | 54 clusters, 918 spares and 162 tie cells, a gate of each kind within 19.7 um of every logic cell | the base's, none used | flow check |
 | ECO size | at most 400 cells added or moved | | 150 added, 1 resized, 0 moved, 0 removed: 151 changed; the four new flops on an existing clock leaf, no clock cell added | route-08 (cell count and frozen check) |
-| Release | `signoff run --release` passes | running on the build of route-08 | running on the build of route-08 | |
+| Release | `signoff run --release` passes | pass | pass | release-03 (`make release` on the build of route-08) |
 
 ## Tools
 
