@@ -46,9 +46,24 @@ proc cells_of {path} {
     }
     dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] $flop $clock $drives_clock]
   }
+
+  # each signal net with its class, terminals and a checksum of its wire
   set nets [dict create]
   foreach net [$block getNets] {
-    dict set nets [$net getName] 1
+    if {[$net isSpecial]} continue
+    set terms [lmap pin [$net getITerms] {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]
+    lappend terms {*}[lmap pin [$net getBTerms] {$pin getName}]
+    set wire [$net getWire]
+    set checksum none
+    if {$wire ne "NULL"} {
+      set text {}
+      set count [$wire length]
+      for {set index 0} {$index < $count} {incr index} {
+        append text [$wire getOpcode $index] , [$wire getData $index] " "
+      }
+      set checksum [zlib crc32 $text]
+    }
+    dict set nets [$net getName] [list [expr {[$net getSigType] eq "CLOCK"}] [lsort $terms] $checksum]
   }
   return [list $cells $nets]
 }
@@ -95,8 +110,60 @@ dict for {name cell} $start {
   }
 }
 
+# nets whose wires differ from the start, by class: clock, the change's own (new, with other terminals or on
+# a changed cell) and other
+set changed_cells [dict create]
+dict for {name cell} $result {
+  if {![dict exists $start $name] || [lrange [dict get $start $name] 0 2] ne [lrange $cell 0 2]} {
+    dict set changed_cells $name 1
+  }
+}
+dict for {name cell} $start {
+  if {![dict exists $result $name]} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted [dict create clock {} own {} other {}]
+set clock_failures {}
+dict for {name net} $result_nets {
+  lassign $net clock terms checksum
+  if {[dict exists $start_nets $name]} {
+    lassign [dict get $start_nets $name] start_clock start_terms start_checksum
+    if {$checksum eq $start_checksum} continue
+  } else {
+    lassign {0 {} new} start_clock start_terms start_checksum
+  }
+  set own [expr {$terms ne $start_terms}]
+  foreach term $terms {
+    if {[dict exists $changed_cells [file dirname $term]]} {
+      set own 1
+    }
+  }
+  if {$clock || $start_clock} {
+    dict lappend rerouted clock $name
+    set gained [lmap term $terms {if {$term in $start_terms} continue; set term}]
+    set lost [lmap term $start_terms {if {$term in $terms} continue; set term}]
+    set sinks [lmap term $gained {if {![dict exists $changed_cells [file dirname $term]] || [file tail $term] ne "CLK"} continue; set term}]
+    if {![llength $gained] || [llength $lost] || [llength $sinks] != [llength $gained]} {
+      lappend clock_failures $name
+    }
+  } elseif {$own} {
+    dict lappend rerouted own $name
+  } else {
+    dict lappend rerouted other $name
+  }
+}
+foreach class {clock own other} {
+  dict set figures nets_rerouted_$class [llength [dict get $rerouted $class]]
+}
+
 dict for {name value} $figures {
   puts "$name $value"
+}
+foreach class {clock own other} {
+  foreach name [lsort [dict get $rerouted $class]] {
+    puts "rerouted $class $name"
+  }
 }
 foreach line [lsort $new_flops] {
   puts "new flop $line"
@@ -111,6 +178,9 @@ if {[dict get $figures flops_added_on_existing_clock] != [dict get $figures flop
 }
 if {[dict get $figures clock_cells_added]} {
   lappend failures "[dict get $figures clock_cells_added] new cells drive clock pins"
+}
+if {[llength $clock_failures]} {
+  lappend failures "[llength $clock_failures] clock nets routed again without gaining a sink ([join [lsort $clock_failures] {, }])"
 }
 if {[llength $failures]} {
   puts "FAIL: [join $failures {; }]"

@@ -562,10 +562,9 @@ if {!$detailed} {
   set placed ${output_root}_placed.odb
   write_db $placed
   set drc_report $reports/eco_layout_drc.rpt
+  set route_pass_cells [lmap change $changes {lindex $change 1}]
 
-  # Kept wires of clock nets with a non-default rule read as spacing markers against the rails on M1 and M2
-  # (639 of the 776 markers left after two iterations, runs/eco-04), so every pass routes them again too.
-  lassign [route_in_passes $placed $::env(FLOW_OUTPUT) [ndr_nets] $eco_incremental_iterations \
+  lassign [route_in_passes $placed $::env(FLOW_OUTPUT) {} $eco_incremental_iterations \
     $eco_incremental_passes $reports ${output_root}_incremental] outcome passes reroute lines
   lappend summary {*}[lmap line $lines {string cat "incremental " $line}]
   if {$outcome eq "clean"} {

@@ -74,6 +74,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
+  lappend route_pass_cells $name
   puts $report "changed [$inst getName] [[$inst getMaster] getName]"
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
@@ -90,8 +91,8 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental
 
-# The change is routed on the kept wires, in the passes of the revision's layout stage. A full route from the
-# guides, as every earlier hold ECO ran, is the fallback.
+# The change is routed with every other net held, in the passes of the revision's layout stage. A full route
+# from the guides is the fallback.
 set output_root [file rootname $::env(FLOW_OUTPUT)]
 if {!$changed} {
   set route_path "none, no cell changed"
@@ -103,7 +104,7 @@ if {!$changed} {
   global_connect
   set placed ${output_root}_placed.odb
   write_db $placed
-  lassign [route_in_passes $placed $::env(FLOW_OUTPUT) [ndr_nets] $route_eco_iterations $route_eco_passes \
+  lassign [route_in_passes $placed $::env(FLOW_OUTPUT) {} $route_eco_iterations $route_eco_passes \
     $reports ${output_root}_incremental] outcome passes reroute lines
   foreach line $lines {
     puts $report "incremental $line"

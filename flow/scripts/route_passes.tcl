@@ -81,22 +81,27 @@ proc failed_pass_nets {drc_report route_log} {
   return $nets
 }
 
-# clock nets with a non-default rule, whose kept wires the router reads as spacing markers against the rails
-proc ndr_nets {} {
-  return [lsort [lmap net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
-    $net getName
-  }]]
-}
+# Routes the nets without wires of the written database $placed in passes of $iterations iterations, every other
+# net held as it is, into $output. Each pass also routes again the nets in $reroute and those that the earlier
+# passes named. Returns the outcome (clean or failed), the passes run, the nets routed again and one summary line
+# a pass.
+set route_pass_fill 1
+set route_pass_cells {}
+set route_pass_hold none
+set route_pass_margin 72
 
-# Routes the written database $placed in passes of $iterations iterations, each removing the wires of the nets
-# in $reroute and of those that the earlier passes named, into $output. Returns the outcome (clean or failed),
-# the passes run, the nets routed again and one summary line a pass.
 proc route_in_passes {placed output reroute iterations passes reports prefix} {
   set lines {}
   set outcome failed
   set count 0
   set nets_file ${prefix}_reroute.txt
+  set blocks_file ${prefix}_blocks.txt
+  set found_file ${prefix}_blocks_found.txt
+  file delete $blocks_file
+  set cells_file ${prefix}_cells.txt
+  set file [open $cells_file w]
+  puts $file [join $::route_pass_cells \n]
+  close $file
   set drc_report $reports/[file tail $prefix]_drc.rpt
   while {$count < $passes} {
     incr count
@@ -104,23 +109,61 @@ proc route_in_passes {placed output reroute iterations passes reports prefix} {
     puts $file [join $reroute \n]
     close $file
     set route_log $reports/[file tail $prefix]_pass_$count.log
-    file delete $drc_report $output
+    file delete $drc_report $output $found_file
+    set routed_file ${prefix}_routed.txt
+    file delete $routed_file
     set status [catch {exec env FLOW_INPUT=$placed FLOW_OUTPUT=$output ROUTE_PASS_NETS=$nets_file \
-      ROUTE_PASS_DRC=$drc_report ROUTE_PASS_ITERATIONS=$iterations \
-      ROUTE_PASS_ANTENNA=$reports/[file tail $prefix]_antenna.txt \
+      ROUTE_PASS_ROUTED=$routed_file ROUTE_PASS_DRC=$drc_report ROUTE_PASS_ITERATIONS=$iterations \
+      ROUTE_PASS_ANTENNA=$reports/[file tail $prefix]_antenna.txt ROUTE_PASS_FILL=$::route_pass_fill ROUTE_PASS_CELLS=$cells_file ROUTE_PASS_HOLD=$::route_pass_hold ROUTE_PASS_MARGIN=$::route_pass_margin \
+      ROUTE_PASS_BLOCKS=$blocks_file ROUTE_PASS_BLOCKS_FOUND=$found_file \
       openroad -no_init -threads [ord::thread_count] -exit flow/scripts/route_pass.tcl > $route_log 2>@1}]
     lassign [pass_outcome $status $drc_report $route_log $output] outcome markers cause
+
+    # a clean pass is checked again against the nets it held, in a session of its own
     if {$outcome eq "clean"} {
-      lappend lines "pass $count with [llength $reroute] nets routed again: clean"
+      set check_log $reports/[file tail $prefix]_check_$count.log
+      set check_status [catch {exec env FLOW_INPUT=$output ROUTE_PASS_ROUTED=$routed_file ROUTE_PASS_DRC=$drc_report \
+        ROUTE_PASS_BLOCKS_FOUND=$found_file openroad -no_init -threads [ord::thread_count] -exit flow/scripts/route_check.tcl \
+        > $check_log 2>@1}]
+      if {$check_status && [file exists $found_file]} {
+        set markers [drc_marker_count $drc_report]
+        lassign [list failed "$markers markers against held nets in the check"] outcome cause
+      } elseif {$check_status} {
+        lassign [list stopped "the check after the route did not run, see $check_log"] outcome cause
+      }
+    }
+    set routed ?
+    if {[file exists $routed_file]} {
+      set file [open $routed_file]
+      set routed [llength [split [string trim [read $file]] \n]]
+      close $file
+    }
+    if {$outcome eq "clean"} {
+      lappend lines "pass $count, $routed nets routed of which [llength $reroute] named: clean"
       break
     }
+    if {[file exists $drc_report]} {
+      file copy -force $drc_report [file rootname $drc_report]_pass_$count.rpt
+    }
+
+    # Named clock nets stay held, so that a pass never routes the tree again; the new wires go round them.
     set more [lmap name [failed_pass_nets $drc_report $route_log] {
-      if {$name in $reroute} continue
+      if {$name in $reroute || [[[ord::get_db_block] findNet $name] getSigType] eq "CLOCK"} continue
       set name
     }]
-    lappend lines "pass $count with [llength $reroute] nets routed again: $outcome, $cause; [llength $more] nets more"
+    set blocks 0
+    if {[file exists $found_file]} {
+      set file [open $found_file]
+      set found [read $file]
+      close $file
+      set blocks [llength [split [string trim $found] \n]]
+      set file [open $blocks_file a]
+      puts -nonewline $file $found
+      close $file
+    }
+    lappend lines "pass $count, $routed nets routed of which [llength $reroute] named: $outcome, $cause; [llength $more] nets more, $blocks spots blocked"
     puts "route_passes: [lindex $lines end]"
-    if {![llength $more]} {
+    if {![llength $more] && !$blocks} {
       break
     }
     set reroute [lsort [concat $reroute $more]]
