@@ -229,7 +229,56 @@ Back-pressure
 Registers
 ---------
 
-The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of 32-bit words, and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored. ``axi_wstrb`` selects the byte lanes of read-write fields. A command bit, ``BASE_HI`` and ``DESC_COMMIT`` act on any write to them with a nonzero ``axi_wstrb``. Unmapped addresses answer SLVERR (``2'b10``) with read data 0 and change nothing. Writes to read-only registers are ignored and answer OKAY.
+The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of 32-bit words, and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored. ``axi_wstrb`` selects the byte lanes of read-write fields. A command bit, ``BASE_HI`` and ``DESC_COMMIT`` act on any write to them with a nonzero ``axi_wstrb``. Unmapped addresses answer SLVERR (``2'b10``) with read data 0 and change nothing. A write to a read-only register changes nothing. The base revision (``mrigal_slc``) and the reordering revision (``mrigal_slc_eco``) answer it OKAY. The metal fix (``mrigal_slc_metal_eco``) answers it SLVERR, with any ``axi_wstrb`` including 0, and answers a read of ``DESC_COMMIT`` SLVERR as well. Every other access is answered alike in the three revisions, as the table below gives. ``axi_bresp[0]`` and ``axi_rresp[0]`` are always 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register kind
+     - Access
+     - ``mrigal_slc``
+     - ``mrigal_slc_eco``
+     - ``mrigal_slc_metal_eco``
+   * - read-write (``BASE_LO``, ``DESC_INDEX``, ``DESC_DATA_LO``, ``DESC_DATA_HI``)
+     - read, write
+     - OKAY
+     - OKAY
+     - OKAY
+   * - command (``CTRL``, ``BASE_HI``)
+     - read, write
+     - OKAY
+     - OKAY
+     - OKAY
+   * - read-only (``STATUS``, 0x020 to 0x034)
+     - read
+     - OKAY
+     - OKAY
+     - OKAY
+   * - read-only (``STATUS``, 0x020 to 0x034)
+     - write
+     - OKAY, ignored
+     - OKAY, ignored
+     - SLVERR, ignored
+   * - write-only (``DESC_COMMIT``)
+     - read
+     - OKAY, data 0
+     - OKAY, data 0
+     - SLVERR, data 0
+   * - write-only (``DESC_COMMIT``)
+     - write
+     - OKAY
+     - OKAY
+     - OKAY
+   * - unmapped (0x038 to 0xFFC)
+     - read
+     - SLVERR, data 0
+     - SLVERR, data 0
+     - SLVERR, data 0
+   * - unmapped (0x038 to 0xFFC)
+     - write
+     - SLVERR, ignored
+     - SLVERR, ignored
+     - SLVERR, ignored
 
 .. list-table::
    :header-rows: 1

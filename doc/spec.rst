@@ -158,6 +158,8 @@ Configuration
 
 The AXI4-Lite slave and the configuration registers run on ``cfg_clk``. The main domain works from its own copies of ``enable``, ``parity_inject`` and the 48-bit table base. A request from ``cfg_clk`` to ``clk`` is a level that the main domain acknowledges (four-phase), so it is seen once whatever the phase of the two clocks, and its data are held in ``cfg_clk`` registers while the request is up. The crossings between the two clocks are synchronous and timed.
 
+A write to a read-only register (``STATUS`` and the six counters, 0x004 and 0x020 to 0x034) changes nothing. The base and the reordering revision answer it OKAY. The metal fix (``mrigal_slc_metal_eco``) answers it SLVERR, and also answers SLVERR with read data 0 to a read of the write-only ``DESC_COMMIT`` (0x01C). The fix changes only the next state of the registered ``BRESP`` and ``RRESP`` error bits, so it can be made in metal with spare gates, and bit 0 of both responses stays 0 in every revision.
+
 The base is written as two words. Only the high-word write requests the load, and both words move to the main domain together. The main domain stops accepting records while a base load is pending and loads the copy only when no record is in stages A to M and no fill is outstanding. The AXI response of the high-word write comes after the load, so a further base write is held off until the previous one has been taken.
 
 Resets

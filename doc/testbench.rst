@@ -204,3 +204,14 @@ Each directed test checks the transfer edge of chosen records, taken from the po
      - E5
 
 The mutant draw of the sign-off command on the revision RTL put only one mutant in ``slc_hold_match`` (bit 0 of ``newest_bank_set`` stuck at 0), and the misses run killed it. Eight mutants of ``slc_hold_match`` made by hand were each caught by at least one directed test in a development run, but no committed script repeats that. The revision's bench has not yet been run on a synthesised or final netlist of the revision, so the clock-leaf case of review row E1, which shows only in a netlist, is not yet covered.
+
+Metal fix
+---------
+
+The metal fix (``mrigal_slc_metal_eco``) is verified with another copy of this bench, which ``scripts/eco_src.sh`` builds with ``ECO_PATCHES=eco/metal`` from ``eco/metal/rtl.patch``, ``eco/metal/model.patch`` and ``eco/metal/tb.patch``. Its reference model expects SLVERR on ``B`` for every write to ``STATUS`` or a counter, and SLVERR with data 0 on ``R`` for every read of ``DESC_COMMIT``. Every other check is unchanged, so the writes to read-only registers and the reads of every word in the config run are judged by the new rule. The copy takes comma-separated test lists as the reordering copy does, and its run list puts the three reset tests into one entry to make room for the ``access_errors`` run.
+
+``+test=access_errors`` first makes every counter nonzero with a tracker-full stall, an error response and two unexpected responses. It then writes each of the seven read-only addresses with full strobes (the inverted value, then 0) and with zero strobes, and reads each back unchanged. Records of the warmed identifiers must still hit afterwards, and the counters must go on counting from their values. A read-only register and ``DESC_DATA_LO`` are written with ``AW`` from three cycles before ``W`` to three cycles after it, with ``axi_bready`` low at random. ``DESC_COMMIT`` is read with nonzero staging registers, at 0x01C and at 0x01F, and in the same cycle as a write to ``STATUS``. Ten pairs of accesses are then made back to back under a hit stream, the second offered as soon as the first has been taken, so that it is taken with no idle cycle after the first one's response. The pairs cover write then read and read then write with SLVERR and OKAY on either side, some with ``axi_rready`` held low for up to three cycles. Three writes follow one another in the same way (SLVERR, OKAY, SLVERR).
+
+``cfg_rst_n`` is then asserted at its minimum length while an access that would answer SLVERR is open: with ``AW`` taken and ``W`` held back, with ``W`` taken and ``AW`` held back, with ``B`` held by ``axi_bready`` low, and during a ``DESC_COMMIT`` read at six offsets. An open write must be dropped, and at least one of the reads must be dropped as well. A read that completes must answer SLVERR. A write to a read-only register offered in the first cycle after the reset must answer SLVERR, and the block is configured again and carries traffic. Finally ``rst_n`` alone is asserted three times during writes to read-only registers and reads of ``DESC_COMMIT``, which must answer as they do outside the reset. The test checks every response itself, besides the model.
+
+The mutant draw of the sign-off command on the metal fix's RTL put no mutant in the lines that the fix changes. Four mutants of those lines made by hand (``STATUS`` left out of the read-only decode, either end of the counter range moved by one word, and the ``DESC_COMMIT`` read answered OKAY) were each caught by ``access_errors`` in a development run, but no committed script repeats that.

@@ -4,7 +4,8 @@ cd "$(dirname "$0")/.."
 
 BUILD_DIR=${BUILD_DIR:-build}
 ECO_SRC=${ECO_SRC:-$BUILD_DIR/eco/src}
-patches="eco/rtl.patch eco/model.patch eco/tb.patch"
+ECO_PATCHES=${ECO_PATCHES:-eco}
+patches="$ECO_PATCHES/rtl.patch $ECO_PATCHES/model.patch $ECO_PATCHES/tb.patch"
 
 fail() {
   echo "eco_src FAIL: $*" >&2

@@ -1,9 +1,12 @@
 #!/bin/sh
 set -e
-if [ $# -ne 1 ]; then
-  echo "usage: $0 NETLIST" >&2
+if [ $# -ne 1 ] && [ $# -ne 4 ]; then
+  echo "usage: $0 NETLIST [PATCH REGISTER_PATTERN COUNT]" >&2
   exit 2
 fi
+patch_file=${2:-eco/rtl.patch}
+pattern=${3:-'u_hold_match\.newest_tag_low\[[0-3]\]_reg '}
+expected=${4:-4}
 repo=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$(dirname "$1")"
 netlist=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
@@ -24,16 +27,16 @@ for file in $files; do
   mkdir -p "$copy/$(dirname "$file")"
   cp "$file" "$copy/$file"
 done
-patch -d "$copy" -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch
+patch -d "$copy" -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < "$patch_file"
 
 export RTL_FILES=$(for file in $files; do printf '%s ' "$copy/$file"; done)
 export RTL_INC=${RTL_INC:-}
 FLOW_OUTPUT=$netlist yosys -c flow/scripts/synth.tcl
 
-# the four new registers must come through with their RTL names
-count=$(grep -c 'u_hold_match\.newest_tag_low\[[0-3]\]_reg ' "$netlist" || true)
-if [ "$count" -ne 4 ]; then
-  echo "$netlist has $count newest_tag_low registers, not 4" >&2
+# the registers of the change must come through with their RTL names
+count=$(grep -c "$pattern" "$netlist" || true)
+if [ "$count" -ne "$expected" ]; then
+  echo "$netlist has $count registers matching $pattern, not $expected" >&2
   rm -f "$netlist"
   exit 1
 fi

@@ -320,6 +320,7 @@ result window_density [expr {$density < $window_density}] \
 set spares {}
 set spare_faults {}
 set clusters {}
+set spares_used {}
 set kind_counts {}
 dict for {kind spec} $spare_kinds {
   dict set kind_counts $kind 0
@@ -356,6 +357,17 @@ foreach inst [$block getInsts] {
   dict incr clusters $cluster.$kind
   set box [box_microns [$inst getBBox]]
   lappend spares [list $kind [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
+  # a used spare drives logic, and its unused inputs stay on a spare tie net
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set used 1
+    }
+  }
+  if {$used} {
+    dict lappend spares_used $kind c$cluster
+  }
   set clock_net ""
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -366,11 +378,10 @@ foreach inst [$block getInsts] {
     if {[$mterm getName] eq "CLK"} {
       set clock_net $net
     } elseif {[$iterm isOutputSignal]} {
-      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend spare_faults "$name/[$mterm getName] drives [$net getName]"
-      }
-    } elseif {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || \
-        ![string match spare_tie_* [[[$net getFirstOutput] getInst] getName]]} {
+      continue
+    } elseif {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      lappend spare_faults "$name/[$mterm getName] not driven"
+    } elseif {!$used && ![string match spare_tie_* [[[$net getFirstOutput] getInst] getName]]} {
       lappend spare_faults "$name/[$mterm getName] not on a spare tie net"
     }
   }
@@ -477,6 +488,12 @@ foreach spare $spares {
 puts "INFO spares by kind: [join [lmap {kind count} $kind_counts {list $kind $count}] {, }]"
 puts "INFO spares worst distance (um): [join [lmap {kind entry} $worst {
   expr {[lindex $entry 0] < 1e9 ? [format {%s %.1f} $kind [lindex $entry 0]] : "$kind none"}
+}] {, }]"
+puts "INFO spares used: [expr {[dict size $spares_used] ? [join [lmap {kind where} $spares_used {
+  string cat $kind " " [llength $where] " (" [join [lsort -dictionary $where] " "] ")"
+}] {, }] : "none"}]"
+puts "INFO spares left by kind: [join [lmap {kind count} $kind_counts {
+  list $kind [expr {$count - ([dict exists $spares_used $kind] ? [llength [dict get $spares_used $kind]] : 0)}]
 }] {, }]"
 puts "INFO spares by region: node band [dict get $regions node_band], macro channels [dict get $regions macro_channels], open area [dict get $regions open_area]"
 set worst_distance [tcl::mathfunc::max {*}[lmap {kind entry} $worst {

@@ -1,0 +1,1 @@
+include = "signoff/mrigal_slc.limits.toml"
