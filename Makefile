@@ -14,10 +14,11 @@ export RTL_FILES := $(call design_key,files)
 export RTL_INC := $(call design_key,inc)
 
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
+TIMED := /usr/bin/time -f '%e s, %M kB peak' -o 
 YOSYS := yosys
 
 .DELETE_ON_ERROR:
-.PHONY: route-pass-test drc-markers-test ir-estimate synth floorplan pdn place cts-tree cts cts-hold grt route route-repair route-eco final gds flow-check vt-check clock-check scan-check xcheck early image proof signoff release ci clean-flow FORCE
+.PHONY: route-eco-count route-pass-test drc-markers-test ir-estimate synth floorplan pdn place cts-tree cts cts-hold grt route route-repair route-eco final gds flow-check vt-check clock-check scan-check xcheck early image proof signoff release ci clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -56,9 +57,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# $(1) stage, $(2) command
+# $(1) stage, $(2) command; the stage's time and peak memory go beside its log
 define run_stage
-	$(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+	$(TIMED)$(LOG_DIR)/$(1).time env $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
 	@grep -h . $(FLOW_REPORTS)/$(1)_summary.txt 2>/dev/null || true
 endef
 
@@ -142,7 +143,7 @@ $(FLOW_DIR)/6_route_repair.odb: $(FLOW_DIR)/route_repair.inputs
 
 $(FLOW_DIR)/route_eco.inputs: $(FLOW_DIR)/6_route_repair.odb FORCE
 	$(call stamp,$< $(FLOW_DIR)/6_route.spef $(ROUTE_SETTINGS) flow/settings/route_eco.tcl flow/scripts/load.tcl $(FLOW_SDC) \
-	  $(addprefix flow/scripts/,route_eco.tcl clock_rematch.tcl hold_repair.tcl route_passes.tcl route_pass.tcl))
+	  $(addprefix flow/scripts/,route_eco.tcl clock_rematch.tcl hold_repair.tcl route_passes.tcl route_pass.tcl route_check.tcl))
 
 $(FLOW_DIR)/6_route_eco.odb: $(FLOW_DIR)/route_eco.inputs
 	$(call run_stage,route_eco,FLOW_INPUT=$(FLOW_DIR)/6_route_repair.odb FLOW_SPEF=$(FLOW_DIR)/6_route.spef FLOW_OUTPUT=$@ \
@@ -167,7 +168,7 @@ $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mrigal_slc -rd in_def=$(FLOW_DIR)/6_final.def \
+	$(TIMED)$(LOG_DIR)/gds.time env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mrigal_slc -rd in_def=$(FLOW_DIR)/6_final.def \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
@@ -214,36 +215,48 @@ early: $(FLOW_DIR)/4_place.odb
 proof:
 	scripts/restructure_proof.sh bff53e8053ad80608e3df2877f410987ed657724 rtl
 
-# Both revisions to GDS, the sign-off command and the project's own checks. The restructuring proof reads only
-# the RTL, so it runs in the background from the start. The reordering revision is laid out from the base's
-# routed database in the background while the base is judged (-o keeps that sub-make off the base's stages,
-# which the checks below bring up to date one at a time); its sign-off follows the base's, so that the two
-# records are written one after the other.
-ECO_LAYOUT_LOG := build/eco/layout.log
+# Every level to GDS, the sign-off command and the project's own checks. The restructuring proof reads only the
+# RTL, so it runs in the background from the start. The reordering revision and then the metal fix are laid out
+# from the base's routed database in the background while the base is judged (-o keeps those sub-makes off the
+# base's stages, which the checks below bring up to date one at a time), one detailed route at a time. The two
+# revisions are then judged side by side.
+LAYOUT_LOG := build/revisions_layout.log
 PROOF_LOG := build/proof.log
+# make passes no -o to its sub-makes, so each recipe of the revisions names the base's files itself
+KEEP_BASE := -o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/6_final.gds -o $(FLOW_DIR)/6_final.v -o $(FLOW_DIR)/6_final.spef
 signoff:
-	@mkdir -p $(dir $(ECO_LAYOUT_LOG)) $(dir $(PROOF_LOG))
+	@mkdir -p $(dir $(LAYOUT_LOG)) $(dir $(PROOF_LOG))
 	$(MAKE) proof > $(PROOF_LOG) 2>&1 & proof=$$!; \
 	$(MAKE) gds || { wait $$proof; exit 1; }; \
-	$(MAKE) -o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/6_final.gds eco-synth eco-gds > $(ECO_LAYOUT_LOG) 2>&1 & eco=$$!; \
-	signoff run signoff/mrigal_slc.toml --record; status=$$?; \
+	{ $(MAKE) $(KEEP_BASE) eco-synth eco-gds && $(MAKE) $(KEEP_BASE) metal-synth metal-gds; } > $(LAYOUT_LOG) 2>&1 & layouts=$$!; \
+	$(TIMED)build/signoff_mrigal_slc.time signoff run signoff/mrigal_slc.toml --record; status=$$?; \
+	$(MAKE) route-eco-count base-digest-check || status=1; \
 	$(MAKE) flow-check vt-check CHECK_INPUT=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) scan-check SCAN_INPUT=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) views views-check || status=1; \
 	wait $$proof || status=1; tail -3 $(PROOF_LOG); \
-	wait $$eco || { tail -30 $(ECO_LAYOUT_LOG); status=1; }; \
-	$(MAKE) eco-signoff || status=1; \
+	wait $$layouts || { tail -30 $(LAYOUT_LOG); exit 1; }; \
+	$(MAKE) $(KEEP_BASE) eco-signoff > build/eco_signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) $(KEEP_BASE) metal-signoff || status=1; \
+	wait $$eco || status=1; cat build/eco_signoff.log; \
 	exit $$status
 
-# the release bars of both revisions, after make signoff, side by side, each in a folder of its own so that the
-# sign-off runs' logs stay
+# nets that the base's hold ECO routed again, by class
+route-eco-count: $(FLOW_DIR)/6_route_eco.odb
+	ECO_START=$(FLOW_DIR)/6_route_repair.odb ECO_RESULT=$< $(OPENROAD) scripts/eco_count.tcl > $(FLOW_REPORTS)/route_eco_count.txt 2>&1; \
+	  status=$$?; grep -v '^OpenROAD\|^Features\|^This program\|^Components\|^rerouted' $(FLOW_REPORTS)/route_eco_count.txt; exit $$status
+
+# the release bars of the three levels, side by side, each in a folder of its own so that the sign-off runs'
+# logs stay
 release:
 	@mkdir -p build/release
 	signoff run signoff/mrigal_slc.toml --release --out build/release/mrigal_slc > build/release_mrigal_slc.log 2>&1 & base=$$!; \
-	signoff run signoff/mrigal_slc_eco.toml --release --out build/release/mrigal_slc_eco; status=$$?; \
+	signoff run signoff/mrigal_slc_eco.toml --release --out build/release/mrigal_slc_eco > build/release_mrigal_slc_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/mrigal_slc_metal_eco.toml --release --out build/release/mrigal_slc_metal_eco; status=$$?; \
 	wait $$base || status=1; cat build/release_mrigal_slc.log; \
+	wait $$eco || status=1; cat build/release_mrigal_slc_eco.log; \
 	exit $$status
 
 # outcome of a detailed-route pass on recorded cases
@@ -257,7 +270,9 @@ drc-markers-test:
 ci:
 	signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) xcheck route-pass-test drc-markers-test
-	$(MAKE) place flow-check early
+	$(MAKE) metal-src
+	signoff run signoff/mrigal_slc_metal_eco.toml --only design,bench --out build/signoff/ci_mrigal_slc_metal_eco
+	$(MAKE) place flow-check early base-digest-test
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -265,3 +280,5 @@ clean-flow:
 -include models/model.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/metal.mk
+include flow/digest.mk

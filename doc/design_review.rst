@@ -187,7 +187,7 @@ Release 1.1 was read against its run records after it was signed off. Each findi
      - The hold ECO placed about 155 delay cells on the routed database and then removed every signal wire and routed the block again from the guides (87.5 minutes in route-06).
      - medium
      - Hold is repaired again at global route to a margin taken from the correlation of global-route and extracted hold, and the hold ECO routes only its change on the kept wires in passes, with the route from the guides as a fallback that its report names.
-     - runs/hold-02, runs/route-07, runs/route-08 (2 delay cells in the hold ECO, routed incrementally in one clean pass in 48 minutes)
+     - runs/hold-02, runs/route-07, runs/route-08 (2 delay cells in the hold ECO, routed incrementally in one clean pass in 48 minutes); release 1.3 routes such passes with the kept clock wires (runs/eco-05)
    * - L3
      - The first detailed route took 64 minutes on one machine and 128 on another at 10 threads, with no record of where its iterations were spent, and ran at another thread count than the ECO routes.
      - low
@@ -213,3 +213,38 @@ Release 1.1 was read against its run records after it was signed off. Each findi
      - low
      - Every page names the runs of the layout it describes.
      - doc/integration.rst (route-08's figures), README
+
+Release 1.3 plan review
+-----------------------
+
+The plan of release 1.3 was read against the requirements and the whole plan before work began. Each finding below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Label
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The metal-only fix would be judged against a base changed in the same release. Spare flops for ``cfg_clk`` or a change to the first route would change the base's cells or places, through hold repair, while the fix's frozen check compares only with the base of the same build, so it would pass although release 1.2's base layers needed new masks.
+     - high
+     - The base's stages up to the first route are those of release 1.2, and the kept clock wires are handled where the ECO passes judge them. ``make base-digest-check`` compares the base's sorted instance list (name, cell, place and orientation) with the digest of release 1.2's base in ``flow/base_layers.sha256``, and the fix's sign-off keeps ``base_layers``.
+     - ``make base-digest-check`` on the base of the release run, ``make base-digest-test`` (in CI, fails on a cell moved, flipped, resized or removed)
+   * - R2
+     - Two detailed routes side by side would exceed the machine's memory, since each loaded the whole block (22 to 30 GB).
+     - high
+     - No two detailed routes run at once: the revision's layout and then the fix's run beside the base's sign-off, and the two sign-offs follow side by side. Every stage records its time and peak memory beside its log. An ECO pass still loads the whole block (22 to 25 GB in runs/eco-05).
+     - stage times and peak memory of the release run
+   * - R3
+     - The existing testbench rejects the new responses, because the reference model fails any access to words 0 to 13 that does not answer OKAY, and the configuration test writes 0x004, 0x020 and 0x034.
+     - medium
+     - The level has its own model and testbench patches (``eco/metal/``) with the directed test ``access_errors``, and the interface page gives each level's response rule.
+     - the level's bench on the RTL and both netlists, and its mutants
+   * - R4
+     - Spare flops on ``cfg_clk`` did not fit the spare rules. A cluster's two ``TIELOx1`` already drive 30 of their 32 allowed pins, 146 of the 245 ``cfg_clk`` registers sit behind clock gates, and the flow check expects every spare flop on ``clk``.
+     - low
+     - Deferred, with the flops, to the next release that changes the base layers, which needs ungated ``cfg_clk`` leaves and tie cells of their own.
+     - nothing in this release (listed as open)

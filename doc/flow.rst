@@ -276,16 +276,31 @@ Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity 
 
 The post-route stage (``route_repair.tcl``) places the fillers, writes the database, then extracts the routed wires and reports timing for both corners. The database is written first because extraction drops the router's patch metal from the database in memory, which left thousands of opens and shorts in runs/signoff-03. The hold ECO (``route_eco.tcl``) starts from that database in a new session and reads the extracted parasitics for both corners. Before any repair it matches ``cfg_clk`` to ``clk`` again on the extracted wires (``clock_rematch.tcl``), because the tree stage matches the two on the placement estimate, and once extracted ``cfg_clk`` reached its registers 22.3 ps after ``clk`` at SS against the specification's 20 ps (runs/route-05). The ``BUFx4`` delay buffers at the ``cfg_clk`` port are swapped to their SLVT twins one at a time, from the port inwards, until the mean arrivals at SS lie within 10 ps, half the tolerance. A swap keeps footprint and pins, so the wires and their parasitics stay valid, and the hold repair that follows sees the new arrival. The stage then repairs the hold misses left on the extracted wires with a 10 ps margin, in the same way as at global route, and legalises only the new cells, the others being locked.
 
-The hold ECO routes only what it changed. The wires of every net on a new or changed cell are removed, and the change is routed on the kept wires by ``route_passes.tcl`` in passes of 10 iterations, up to 3, each in a session of its own (``route_pass.tcl``) that starts from the placed change. Each pass also removes the wires of the clock nets that carry the tree's non-default rule, because kept, they read as spacing markers against the rails on M1 and M2 (runs/eco-04). A pass that fails names the nets of its DRC markers and of any pin without an access point (DRT-1231), and the next pass removes their wires too. A pass is clean only if its session ended normally, wrote its database and a DRC report, and the report holds no marker. A router that stops (DRT-1231, say) writes no report, and its pass counts as failed, which ``make route-pass-test`` shows on recorded cases. If no pass is clean, every signal wire is removed and the whole block is detailed-routed again from the guides, as every hold ECO before release 1.2 ran. The stage's log and ``route_eco.txt`` say which route ran, with the endpoint and delay-cell counts of the repair. If the repair changes no cell, nothing is routed. ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find and no diodes are inserted. Decap and filler cells fill the rows after detailed routing.
+The hold ECO routes only what it changed. The wires of every net on a new or changed cell are removed, and ``route_passes.tcl`` routes the change in passes of 10 iterations, up to 3, each in a session of its own (``route_pass.tcl``) that starts from the placed change. A pass lifts the non-default rule of every kept net before it routes and puts the rules back before it writes the database, so the router judges the kept wires by the rules they were routed to. With the rule in place the kept wires of the 184 clock nets that carry the tree's rule read as spacing markers against the rails on M1 and M2, because the first route had left them at pin-access spacing where they meet their pins, and until release 1.2 every pass removed those wires and routed the clock nets again (runs/eco-04). A pass that ends clean is checked again by the router's own DRC (``drt::check_drc``) in a session of its own on the written database, over the area of the nets it routed (``route_check.tcl``), and a marker between two nets there fails the pass. A pass that fails names the nets of its DRC markers and of any pin without an access point (DRT-1231), and the next pass routes those again too, clock nets aside. Each failed pass keeps its DRC report (``*_drc_pass_<n>.rpt``). A pass is clean only if its session ended normally, wrote its database and a DRC report, the report holds no marker and the check passed. A router that stops (DRT-1231, say) writes no report, and its pass counts as failed, which ``make route-pass-test`` shows on recorded cases. If no pass is clean, every signal wire is removed and the whole block is detailed-routed again from the guides. The stage's log and ``route_eco.txt`` say which route ran, with the endpoint and delay-cell counts of the repair. If the repair changes no cell, nothing is routed. ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find and no diodes are inserted. Decap and filler cells fill the rows after detailed routing.
+
+Holding the kept nets as fixed special wiring was tried first and is kept as a mode of ``route_pass.tcl`` (``ROUTE_PASS_HOLD``). With every net held the hold ECO routed in 9 seconds, but the router does not judge corner spacing against special wiring, and the metal fix's sign-off found four such markers; with only the clock nets held, the revision's first iteration left thousands of markers (runs/eco-05).
+
+``make route-eco-count`` compares the hold ECO's database with the post-route database it started from (``scripts/eco_count.tcl``). A net counts as routed again when its wire differs in any opcode or coordinate, and it is classed as a clock net (signal type ``CLOCK``), as the change's own (new, with other terminals, or on a changed cell) or as other. The count fails on a clock net routed again, unless the net only gained the clock pins of new flops. On release 1.2's hold ECO it fails, with 156 clock nets, 4 of the change's own and 76 others routed again (runs/eco-05).
 
 The final stage writes the database, the DEF and the netlist before any parasitics are read, then extracts parasitics with the platform's rules and reports timing at both corners. The GDS is streamed by KLayout from the DEF with the cell layouts of the three Vt libraries. The SRAMs have only abstracts in the kit, so their cells stay empty in the GDS.
 
 Reordering ECO
 --------------
 
-The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. The wires of the change's nets are removed (273 nets), and the change is routed incrementally on the kept wires, in passes of ``eco_incremental_iterations`` iterations (10), each in a session of its own that starts from the placed change. Each pass also removes the wires of the 184 clock nets that carry the tree's non-default rule: kept, they read as spacing markers against the rails on M1 and M2, 639 of the 776 markers that two iterations left without that removal (runs/eco-04), and the earlier tries without it left 1,478 markers at 60% of the first iteration (runs/eco-01) or stopped on DRT-1231 in the third (runs/eco-03). A pass that fails names the nets of its DRC markers and of any pin without an access point (DRT-1231), and the next pass removes their wires too, up to ``eco_incremental_passes`` (3); if no pass routes clean, every signal net is routed again from the guides, as in the hold ECO. On the signed-off base of release 1.1 the first pass stopped in its third iteration on DRT-1231 at the D pin of ``u_core.u_tracker.g_entry[0].address_q[10]_reg``, 1.9 um from a new cell, as in eco-03, and the second, with that pin's net added, routed clean in five iterations; the two passes took 83 minutes at 14 threads, against two hours for the route from the guides (runs/eco-02, runs/eco-04). A pass that stops now counts as failed and its summary names the router's error (``route_passes.tcl``). On the base of release 1.2 the first pass routed clean in 50 minutes (runs/route-08). The stage holds setup through the change to the start's worst slack on the placement estimate, which since release 1.2 is the design's own: on the base of route-08 the change placed left 19.4 ps against the start's 40.1 ps, and one resize brought it back to 40.1 ps. In release 1.1 that worst slack was the reset max-delay paths' artefact of the scan-free constraints (-100.9 ps), so the target fell to 0 and nothing was resized, and once routed and extracted the change missed by 12.1 ps at SS after the route from the guides (runs/eco-02) and by 7.6 ps after the incremental route (runs/eco-04). A second stage, ``flow/scripts/eco_vt.tcl`` (``make eco-vt``, settings in ``flow/settings/eco_vt.tcl``), extracts the routed database and, if a path of the ``clk`` or ``cfg_clk`` groups is then short of 10 ps at SS, swaps the new cells and the base's combinational cells on it (clock and hold delay cells aside) to their SLVT twins; it made 39 swaps in release 1.1 and none in route-08, where the change had +25.4 ps at SS once extracted. A swap keeps footprint and pins, so no wire changes and no cell moves; each swapped cell of the base counts as resized. The stage fails if setup at SS or hold at either corner is then negative. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01).
+The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. The wires of the change's nets are removed (275 nets), and the change is routed on the kept wires with their rules lifted, in the passes of the hold ECO (``eco_incremental_iterations``, 10 iterations, up to ``eco_incremental_passes``, 3); if no pass routes clean, every signal net is routed again from the guides. Until release 1.2 each pass also removed the wires of the 184 clock nets with the tree's non-default rule, and the changed leaf's arrival moved with its rerouted neighbours (488.0 to 546.7 ps at SS in the base of route-08, 495.2 to 556.3 ps in its revision, runs/eco-05). On the signed-off base of release 1.1 the first such pass stopped in its third iteration on DRT-1231 at the D pin of ``u_core.u_tracker.g_entry[0].address_q[10]_reg``, and the second routed clean; the two took 83 minutes at 14 threads (runs/eco-02, runs/eco-04), and on the base of release 1.2 one pass took 50 minutes (runs/route-08). The stage holds setup through the change to the start's worst slack on the placement estimate, which since release 1.2 is the design's own: on the base of route-08 the change placed left 19.4 ps against the start's 40.1 ps, and one resize brought it back to 40.1 ps. In release 1.1 that worst slack was the reset max-delay paths' artefact of the scan-free constraints (-100.9 ps), so the target fell to 0 and nothing was resized, and once routed and extracted the change missed by 12.1 ps at SS after the route from the guides (runs/eco-02) and by 7.6 ps after the incremental route (runs/eco-04). A second stage, ``flow/scripts/eco_vt.tcl`` (``make eco-vt``, settings in ``flow/settings/eco_vt.tcl``), extracts the routed database and, if a path of the ``clk`` or ``cfg_clk`` groups is then short of 10 ps at SS, swaps the new cells and the base's combinational cells on it (clock and hold delay cells aside) to their SLVT twins; it made 39 swaps in release 1.1 and none in route-08, where the change had +25.4 ps at SS once extracted. A swap keeps footprint and pins, so no wire changes and no cell moves; each swapped cell of the base counts as resized. The stage fails if setup at SS or hold at either corner is then negative. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01) or if a clock net other than the leaf that gains the four flops is routed again.
 
-``make signoff`` starts the restructuring proof in the background, since it reads only the RTL, and builds the base to GDS. It then starts the reordering revision's layout (``make eco-synth eco-gds``, at ``ECO_THREADS``) in the background while the base goes through the sign-off command and the project's checks, waits for the proof, whose last lines it prints from ``build/proof.log``, and signs off the revision (``make eco-signoff``) once its layout is done, so that the two levels' records in ``runs/signoff.csv`` are written one after the other. The background layout runs with ``make -o`` on the base's final database and GDS, so that it does not check the base's stages while the foreground brings them up to date; its log is ``build/eco/layout.log``. The command fails if any of its parts fails; a part that fails does not stop the others, except the base's flow, on which every later part rests. ``make release`` then runs the sign-off command with ``--release`` on both levels side by side, each with its own folder under ``build/release/`` so that the sign-off runs' logs stay.
+Metal-only fix
+--------------
+
+The access-error fix (level ``mrigal_slc_metal_eco``) is made on the routed database of the base with spare gates alone, so that it changes only metal and via layers (``make metal-gds``, settings in ``flow/settings/metal_eco.tcl``, into ``build/metal/flow/``). ``scripts/eco_synth.sh`` synthesises the RTL patched by ``eco/metal/rtl.patch`` with the base settings, and the two response flops ``u_axi_slave.axi_bresp[1]_reg`` and ``u_axi_slave.axi_rresp[1]_reg`` must come through with their names.
+
+``scripts/metal_eco_plan.py`` maps the change onto spare kinds. ``eco/metal/mapping.txt`` gives, for each of the two flops, the new decode as a small network of spare kinds over nets of the base (``write_address[3:0]`` of the slave for writes, the buffered ``axi_araddr[5:2]`` for reads). The planner reads the base's final netlist, the patched netlist and the cell functions of the Liberty files. It takes each input pin of the combinational cells in the flop's next-state cone whose cell reaches no other register or port, and tries the net at that pin ORed with the decode, or ANDed with its inverse. Each try is screened by bit-parallel simulation and then proved against the patched netlist's next state with z3, with registers and ports as free variables. The join gate follows from the form: ``nand2`` of the net's inverse and the inverted decode, or one ``ao22`` (one input tied high) or ``aoi21`` where the decode ends in an AND of two signals. An inverse of the joined net already in the base saves an inverter. The join points are ranked by gate count, then by distance from the flop, and ``METAL_ECO_CHOICE`` picks one (0, the first, by default). The chosen mapping is proved once more as a whole, and the planner writes the gates and connections (``plan.txt``) and its report (``reports/plan.txt``).
+
+On the base of release 1.2 the write side joins the write error (``_01814_``, an input of the ``OR3`` in front of the ``bresp`` flop) through ``nand2`` with its inverse, which the base has, and the read side joins an input of the last ``AND5`` of the read error through ``ao22``. Each side takes three gates, and each has three other proved join points of three or four gates.
+
+``flow/scripts/metal_eco.tcl`` then works on the base's final database with its fill in place. Each flop's gates come from the unused spares of the clusters nearest to the cell that takes the join, the nearest cluster first (``metal_eco_cluster_choice`` skips clusters). The spare's inputs are cut from their tie nets and connected, an input tied high in the plan goes to the cluster's tie-high net with the fewest loads, and the output drives a new net named after the gate. Dont_touch is lifted from the spare and the tie net only while they are connected. Every net that gained or lost a pin loses its wires, the global route is updated incrementally, and the passes of the hold ECO route those nets, without placing fill. No cell is added, moved, removed or resized, and no repair runs, so setup and hold rest on the choice of join points and spares. The final stage and the GDS follow as for the other levels. ``make metal-count`` runs the ECO count against the base with a limit of 0 changed cells.
+
+``make signoff`` starts the restructuring proof in the background, since it reads only the RTL, and builds the base to GDS. It then starts the layouts of the two revisions in the background, the reordering revision's (``make eco-synth eco-gds``) and after it the metal fix's (``make metal-synth metal-gds``), so that no two detailed routes run at once, while the base goes through the sign-off command and the project's checks, among them the ECO count of its hold ECO (``make route-eco-count``) and the digest of its base layers (``make base-digest-check``). It waits for the proof, whose last lines it prints from ``build/proof.log``, and for the layouts (log ``build/revisions_layout.log``), and then signs off the two revisions side by side (``make eco-signoff``, ``make metal-signoff``). Within each, the sign-off command runs in the background beside the level's own checks, which read only the layout. The background sub-makes run with ``make -o`` on the base's final database, GDS, netlist and SPEF, and every sub-make of the revisions names them again, because make passes no ``-o`` down, so that no two makes check the base's stages at once. The command fails if any of its parts fails; a part that fails does not stop the others, except the base's flow, on which every later part rests. Every stage writes its wall time and peak memory beside its log (``logs/<stage>.time``), and each sign-off run beside its own log under ``build/``. ``make release`` then runs the sign-off command with ``--release`` on the three levels side by side, each with its own folder under ``build/release/`` so that the sign-off runs' logs stay.
 
 Along the longest chain of a clean checkout, release 1.2 took 5 hours 21 minutes on a 15-core machine (runs/route-08): the base to GDS 2 hours 58 minutes (synthesis 2 minutes, placement 6, the tree stages 15, global route with its hold repair 7, the first detailed route 90 with pin access, the hold ECO 52, of which 48 in its route pass), the revision's layout 63 minutes beside the base's sign-off and checks (53 minutes), then the revision's sign-off 66 minutes and its checks and views 15. The two route passes of the ECO stages, 48 and 50 minutes for changes of 2 and 150 cells, are mostly the 184 clock nets with the non-default rule that each pass removes and routes again. Release 1.1 took 4 hours 57 minutes on the same kind of machine and about 7 hours 40 minutes on the slower machine of route-06 (runs/route-06, runs/eco-04).
 

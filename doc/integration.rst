@@ -1,7 +1,25 @@
 Integration notes
 =================
 
-Mrigal-SLC is delivered as a hardened block in two revisions, the base (``mrigal_slc``) and the reordering revision (``mrigal_slc_eco``), each with its GDS, an abstract (LEF), timing models (Liberty) for the slow (SS) and fast (FF) corners in ``func`` mode, the final netlist, parasitics (SPEF) and a stand-alone SDC. This page lists what the surrounding design must provide.
+Mrigal-SLC is delivered as a hardened block in three levels, each with its GDS, an abstract (LEF), timing models (Liberty) for the slow (SS) and fast (FF) corners in ``func`` mode, the final netlist, parasitics (SPEF) and a stand-alone SDC. This page lists what the surrounding design must provide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Content
+     - Masks against the base
+   * - ``mrigal_slc``
+     - the base
+     - all
+   * - ``mrigal_slc_eco``
+     - the reordering revision (newest-miss compare on identifier bits 12:9)
+     - base layers and metal
+   * - ``mrigal_slc_metal_eco``
+     - the access-error fix (SLVERR on a write to a read-only register and on a read of ``DESC_COMMIT``), made with spare gates
+     - metal and via layers only; the base's cells, places and fill are those of release 1.2
+
+The two revisions are alternatives built on the same base. Their ports, pin positions, outline and clock tree are those of the base, so the three abstracts have the same pins and outline, and a parent that changes level needs new timing views and GDS only. The access-error rule of each level is in the interface page.
 
 Clocks
 ------
@@ -110,6 +128,27 @@ The views contain ``mrigal_slc_spares.txt``, written from the final database by 
      - ``yes`` once a fix connects its output
    * - ``clock_leaf``, ``clock_distance_um``
      - for a flop, its ``clk`` leaf net and the distance to the nearest other pin of that net
+
+Spares used
+~~~~~~~~~~~
+
+The metal fix (``mrigal_slc_metal_eco``) uses spares of cluster 1, the cluster nearest to the AXI slave's response logic, and leaves the rest as they are. Its own spare list marks them ``used``. In its trial layout (runs/metal-01) they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Use
+   * - ``spare_c1_nor2_1``, ``spare_c1_aoi21_0``
+     - read-only decode of the write address
+   * - ``spare_c1_nand2_1``
+     - the decode joined to the write error of ``BRESP``
+   * - ``spare_c1_nand2_0``, ``spare_c1_nor2_0``
+     - decode of word 7 on ``axi_araddr[5:2]``
+   * - ``spare_c1_ao22_1``
+     - the decode joined to the read error of ``RRESP``, one input on the cluster's tie-high net
+
+That leaves 106 ``nand2``, 106 ``nor2``, 53 ``aoi21``, 107 ``ao22`` and every spare of the other kinds, with the 54 spare flops, for later fixes of the same base layers.
 
 Spare flops
 ~~~~~~~~~~~

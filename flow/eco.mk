@@ -21,7 +21,7 @@ eco: eco-synth eco-gds eco-count eco-scan-check
 # $(1) stage, $(2) command
 define eco_stage
 	@mkdir -p $(ECO_LOG_DIR) $(ECO_REPORTS)
-	$(2) > $(ECO_LOG_DIR)/$(1).log 2>&1 || { tail -20 $(ECO_LOG_DIR)/$(1).log; exit 1; }
+	$(TIMED)$(ECO_LOG_DIR)/$(1).time env $(2) > $(ECO_LOG_DIR)/$(1).log 2>&1 || { tail -20 $(ECO_LOG_DIR)/$(1).log; exit 1; }
 endef
 
 $(ECO_DIR)/synth.inputs: FORCE | $(LIBS)
@@ -34,7 +34,7 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.inputs
 # the placement estimate, so that the change can be judged on an unrouted copy of the base.
 $(ECO_DIR)/layout.inputs: $(ECO_START) FORCE
 	$(call stamp,$< $(wildcard $(ECO_START_SPEF)) $(ECO_SETTINGS) flow/scripts/load.tcl $(FLOW_SDC) \
-	  $(addprefix flow/scripts/,eco_layout.tcl route_passes.tcl route_pass.tcl))
+	  $(addprefix flow/scripts/,eco_layout.tcl route_passes.tcl route_pass.tcl route_check.tcl))
 
 $(ECO_DIR)/6_eco_place.odb: $(ECO_DIR)/layout.inputs | $(LIBS)
 	$(call eco_stage,eco_place,FLOW_INPUT=$(ECO_START) FLOW_SPEF=$(wildcard $(ECO_START_SPEF)) FLOW_OUTPUT=$@ \
@@ -79,12 +79,12 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(ECO_DIR)/klayout.lyt
 eco-count: $(ECO_DIR)/6_final.odb
 	@mkdir -p $(ECO_REPORTS)
 	ECO_START=$(ECO_START) ECO_RESULT=$< $(ECO_OPENROAD) scripts/eco_count.tcl > $(ECO_REPORTS)/eco_count.txt 2>&1; \
-	  status=$$?; grep -v '^OpenROAD\|^Features\|^This program\|^Components' $(ECO_REPORTS)/eco_count.txt; exit $$status
+	  status=$$?; grep -v '^OpenROAD\|^Features\|^This program\|^Components\|^rerouted' $(ECO_REPORTS)/eco_count.txt; exit $$status
 
 eco-scan-check: $(ECO_DIR)/6_final.odb | $(LIBS)
 	NUM_THREADS=$(ECO_THREADS) scripts/scan_check.sh $< $(ECO_DIR)/scan
 
-# cfg_clk against clk on the revision's extracted wires: the tree's cells are frozen, but its wires were routed again
+# cfg_clk against clk on the revision's extracted wires
 eco-clock-check: $(ECO_DIR)/6_final.odb | $(LIBS)
 	CHECK_INPUT=$< CHECK_SPEF=$(ECO_DIR)/6_final.spef CHECK_REPORT=$(ECO_REPORTS)/clock_check.txt \
 	  $(ECO_OPENROAD) scripts/clock_check.tcl
@@ -100,12 +100,15 @@ eco-src:
 	scripts/eco_src.sh
 
 eco-views: $(ECO_DIR)/6_final.gds
-	$(MAKE) views views-check VIEWS_FLOW=$(ECO_DIR) VIEWS_NAME=mrigal_slc_eco VIEWS_CHECK_CONFIG=signoff/mrigal_slc_eco.toml
+	$(MAKE) $(KEEP_BASE) views views-check VIEWS_FLOW=$(ECO_DIR) VIEWS_NAME=mrigal_slc_eco VIEWS_CHECK_CONFIG=signoff/mrigal_slc_eco.toml
 
 # sign-off of the revision and the project's checks on its layout
+# the sign-off command and the checks run side by side, since the checks read only the layout
 eco-signoff: $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds eco-src
-	signoff run signoff/mrigal_slc_eco.toml --record; status=$$?; \
-	$(MAKE) eco-count eco-scan-check eco-clock-check eco-xcheck || status=1; \
-	$(MAKE) flow-check vt-check CHECK_INPUT=$(ECO_DIR)/6_final.odb CHECK_PREREPAIR=$(FLOW_REPORTS)/place_prerepair_area.txt || status=1; \
-	$(MAKE) eco-views || status=1; \
+	$(TIMED)build/signoff_mrigal_slc_eco.time signoff run signoff/mrigal_slc_eco.toml --record > build/signoff_mrigal_slc_eco.log 2>&1 & run=$$!; \
+	status=0; \
+	$(MAKE) $(KEEP_BASE) eco-count eco-scan-check eco-clock-check eco-xcheck || status=1; \
+	$(MAKE) $(KEEP_BASE) flow-check vt-check CHECK_INPUT=$(ECO_DIR)/6_final.odb CHECK_PREREPAIR=$(FLOW_REPORTS)/place_prerepair_area.txt || status=1; \
+	$(MAKE) $(KEEP_BASE) eco-views || status=1; \
+	wait $$run || status=1; cat build/signoff_mrigal_slc_eco.log; \
 	exit $$status

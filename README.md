@@ -10,7 +10,20 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-Release 1.2 is commit 9d6dc29, and it is signed off: both revisions give SIGNOFF PASS at 900 MHz with every target met. Its figures come from one `make signoff` on a clean clone of that commit with an empty build folder, at the default thread counts, which ran to its end as one invocation in 5 hours 21 minutes on a 15-core machine (runs/route-08); `make release` then passed on that build in 70 minutes (runs/release-03). Commits after 9d6dc29 change only documents, run records, runs/signoff.csv as that run wrote it, and a report script that the flow does not run. To build release 1.2, run `make signoff` and then `make release` from an empty build folder.
+Release 1.2 is commit 9d6dc29, and it is the signed-off release: both revisions give SIGNOFF PASS at 900 MHz with every target met. Its figures come from one `make signoff` on a clean clone of that commit with an empty build folder, at the default thread counts, which ran to its end as one invocation in 5 hours 21 minutes on a 15-core machine (runs/route-08); `make release` then passed on that build in 70 minutes (runs/release-03). To build release 1.2, check out 9d6dc29 and run `make signoff` and then `make release` from an empty build folder.
+
+Release 1.3 is in progress on main and is not signed off. It adds a third level, `mrigal_slc_metal_eco`: the access-error fix (a write to a read-only register and a read of `DESC_COMMIT` answer SLVERR), made in the metal layers alone with spare gates of release 1.2's base. It also changes how the ECO stages route. On main now, with what its trials gave (runs/eco-05, runs/metal-01):
+
+- Base layers held: `make base-digest-check` compares the base's sorted instance list (name, cell, place, orientation) with the digest of release 1.2's base (`flow/base_layers.sha256`, 133,027 instances). The base rebuilt on main passes it, and `make base-digest-test` (in CI) shows it failing on a cell moved, flipped, resized or removed.
+- ECO routes: a pass lifts the non-default rule of every kept net for the route and puts it back after it, so the 184 clock nets of the tree are no longer judged by the rule's spacing and routed again. On the hold ECO of route-08 the first iteration then left 10 markers against 959 with the rule, and on the revision 1,413 against 2,632 with the clock wires removed. After each pass a check in a session of its own runs the router's DRC over the routed area (`flow/scripts/route_check.tcl`). The ECO count (`make route-eco-count`, `make eco-count`, `make metal-count`) reports the nets routed again as clock, the change's own and other, and fails on a clock net routed again unless it only gained the clock pins of new flops; it fails on release 1.2's hold ECO (156 clock nets). Holding the kept nets as fixed wiring was tried first and dropped, because the router does not judge corner spacing against it (runs/eco-05).
+- The metal fix: patches in `eco/metal/` with the directed test `access_errors` (bench, mutants 30 of 30 and 20 of 20, coverage pass), the mapping onto spare kinds proved against the patched synthesis with z3 (`scripts/metal_eco_plan.py`), the layout stage `flow/scripts/metal_eco.tcl`, the level's sign-off configuration and views. In its trial six spares of cluster 1 carried the fix with no cell changed, and the sign-off command passed equivalence, the frozen base layers, slack (setup +14.9 ps at SS, hold +11.2 ps at FF), LVS, DRC, IR drop and every other check it ran except routing, where four corner-spacing markers were left by the held pass mode of that trial.
+- The chain: the revision's layout and then the fix's run beside the base's sign-off, one detailed route at a time, and the two revisions' sign-offs and checks then run side by side. Every stage writes its time and peak memory beside its log.
+
+Open for release 1.3:
+- The clean `make signoff` of all three levels from an empty build folder, started at the start of a session, and `make release` on its build. No level has been laid out and signed off end to end with the final pass mode: the hold ECO, the revision and the fix are to be routed again with it, and their pass minutes, nets routed again, markers by iteration and the revision's clock arrivals recorded.
+- The first detailed route (85 minutes, markers at the supply's M3 via pads) stays as in release 1.2, because changing it would change the base's cells through hold repair.
+- Spare flops on `cfg_clk` wait for the next release that changes the base layers.
+- The bench runs of each level take about 45 s in all, over the 40 s that the sign-off notes as slowing its gate-level runs and mutants. This is a note of the command, not a bar.
 
 Release 1.2 differs from release 1.1 in its layout flow alone: the RTL, the revision's patches and the sign-off configuration are those of release 1.1, and the functional constraints differ only in the branch that the flow reads. The flow now restitches the scan chains by clock leaf after the tree, repairs hold again at global route, routes the hold ECO's change incrementally, times the reset inputs in the flow as sign-off does, and places spare cells for metal-only fixes (doc/flow.rst, runs/hold-02, runs/route-07, runs/route-08):
 
@@ -23,12 +36,6 @@ Release 1.1 is commit 76983b4. To build it, check out 76983b4 and run `make sign
 RTL is frozen, with the outline that the specification's floorplan section derives, and the replacement state's restructuring is proved equal to the reference.
 
 Closed for release 1.2: every check of the sign-off command on both revisions, among them setup and hold in `func` and `shift` at every corner, slew and capacitance, static IR drop, DRC, LVS and routing, equivalence, the frozen check of the revision against the base, the bench on RTL and on both netlists, mutants and coverage; the project's flow (with its spares item), Vt, clock, scan shift, four-state and views checks on both, the restructuring proof, and the ECO cell count; and the release bars on both.
-
-Open:
-- The clean chain of `make signoff` took 5 hours 21 minutes, against 4 hours 57 minutes for release 1.1 on this kind of machine: the fixes of release 1.2 did not shorten it. Most of it is the first detailed route (85 minutes), the two ECO route passes (48 and 50 minutes, see below) and the revision's sign-off (66 minutes), with the revision's project checks (15 minutes) after it though they do not depend on it (runs/route-08).
-- The first detailed route takes 85 minutes at 14 threads, 46 of them in iterations 1 and 2, which take the markers only from 3,594 to 3,051. Those markers (mostly M2 end-of-line keep-out and M3 spacing) stand over the whole logic area and move from one iteration to the next; the six that outlive iteration 3 each touch or stand within 40 nm of the M3 pad of a supply via stack. No change has been made at either cause (runs/route-08).
-- Each incremental route pass removes and routes again the 184 clock nets with the tree's non-default rule, so the hold ECO took 48 minutes to route two delay cells, and the revision's change took 50 minutes in one clean pass (runs/route-08).
-- The revision's bench runs take 45 s in all; the sign-off notes that over 40 s slows its gate-level runs and mutants. This is a note of the command, not a bar.
 
 ## Targets and results
 
@@ -62,13 +69,13 @@ The layouts of both revisions and every figure below come from the `make signoff
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, with Yosys (read_slang built in), OpenROAD, ABC, Verilator, Icarus Verilog 13, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (its `util/def2stream.py` streams the GDS). `make model` also needs Debian's `rumur`, and the restructuring proof runs `yosys-abc`.
+The project needs the installed `signoff` command, which is its sign-off, with Yosys (read_slang built in), OpenROAD, ABC, Verilator, Icarus Verilog 13, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (its `util/def2stream.py` streams the GDS). `make model` also needs Debian's `rumur`, the restructuring proof runs `yosys-abc`, the metal fix's planner runs Debian's `z3`, and every stage is timed by GNU `time` (`/usr/bin/time`).
 
 ## Test command
 
     make ci
 
-This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), the test of the route-pass outcome on recorded cases (`make route-pass-test`), the test of the router's marker summary on two recorded reports, one with an unparsed line (`make drc-markers-test`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`) and `signoff run --early` on the placed database. It passed in 21 minutes in CI at commit 2ce00b8, and in 21.6 minutes in a local run of `.ci/run` on a clean clone of commit c0c8c12 on this 15-core machine. `make signoff` starts the restructuring proof in the background, builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision in the background from the base's routed database (`make eco-synth eco-gds`), which it then signs off with `make eco-signoff` (sign-off, cell count, scan shift, clock and four-state checks, flow and Vt checks, views). `make release` runs the sign-off command with `--release` on both levels side by side. From a clean checkout on this 15-core machine, `make signoff` took 5 hours 21 minutes (runs/route-08): the base to GDS 2 hours 58 minutes (detailed route 85 minutes, the hold ECO's incremental route 48), then the base's sign-off (38 minutes) and checks (15) beside the revision's layout (63 minutes), then the revision's sign-off (66 minutes) and checks (15); the restructuring proof ran beside the base's flow in 65 minutes. Every detailed route runs at `ROUTE_THREADS` (14), the count of the release, since the router repeats exactly only at a fixed count; the other stages run at `NUM_THREADS` (10). `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, the Vt stage, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
+This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), the test of the route-pass outcome on recorded cases (`make route-pass-test`), the test of the router's marker summary on two recorded reports, one with an unparsed line (`make drc-markers-test`), the metal fix's bench on its patched RTL (`make metal-src`, then `signoff run signoff/mrigal_slc_metal_eco.toml --only design,bench`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`), `signoff run --early` on the placed database and the test of the base-layer digest check on it (`make base-digest-test`). It passed in 19 minutes in CI at commit 2af7ac0; the commits of release 1.3 add the metal fix's bench and the digest test to it. `make signoff` starts the restructuring proof in the background, builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state, the hold ECO's count and the base-layer digest) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision and then the metal fix in the background from the base's routed database (`make eco-synth eco-gds`, `make metal-synth metal-gds`), which it then signs off side by side with `make eco-signoff` and `make metal-signoff` (sign-off, ECO count, scan shift, clock and four-state checks, flow and Vt checks, views, and for the fix the digest check). `make release` runs the sign-off command with `--release` on the three levels side by side. Release 1.2's clean `make signoff` took 5 hours 21 minutes on this 15-core machine (runs/route-08); release 1.3's has not run yet. Every detailed route runs at `ROUTE_THREADS` (14), the count of the release, since the router repeats exactly only at a fixed count; the other stages run at `NUM_THREADS` (10). `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, the Vt stage, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
 
 ## Layout of the repository
 
@@ -80,7 +87,7 @@ This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD stage scripts and their settings |
 | scripts/ | floorplan, Vt and clock checks, static drop estimate and map, scan shift and four-state simulations, restructuring proof, hand-off view check, ECO synthesis, patching and cell count, and the summary of the router's per-iteration DRC reports (`drc_markers.py`) |
-| eco/ | patches of the reordering revision, applied to a copy |
+| eco/ | patches of the reordering revision, applied to a copy; eco/metal/ those of the metal fix and its mapping onto spare kinds |
 | models/ | Murphi models of the miss protocol |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | tests/ | testbenches of the scan shift and four-state checks and the route-pass test; tests/proof/ holds the clock-gate and macro stand-ins that the proof reads, tests/cases/ the parent netlist of the view check, the route-pass cases and the marker-summary cases |
