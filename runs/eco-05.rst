@@ -49,9 +49,20 @@ Rule lifted, nothing held
 Every net kept as a routed net, with the non-default rule of every kept net lifted for the pass and put back after it, so that the kept clock wires are judged by the rules they were routed to:
 
 - Hold ECO (8 threads, beside other runs): 10 markers after iteration 0, against 959 with the rule (the run was stopped in iteration 1 to free memory).
-- Revision: 1,413 markers after iteration 0, against 2,632 in eco-04 with the clock wires removed.
+- Revision (14 threads, partly beside a sign-off run): 1,413, 123, 71 and 0 markers after iterations 0 to 3, against 2,632 after iteration 0 in eco-04 with the clock wires removed. Pin access took about 6 minutes and detailed routing 24.9 (iteration 0 9.8, iteration 1 12.3); 32 minutes in all, 25.9 GB peak.
 
-This is the mode that ``route_passes.tcl`` now uses (``route_pass_hold none``). Its passes cost a full sweep of the block per iteration (about 22 to 24 GB), like release 1.2's, without the clock nets. A clock net that the router rips up in a marker is still routed again, and the ECO count fails on it.
+The router writes every wire of the block back. The wires of the 184 nets with a rule lost the rule's marks in their encoding, so the count first read all of them as routed again although their shapes are equal (the rule sets double spacing only, not width: ``clknet_0_clk_regs`` has the same 29 shapes, in 173 entries against 196). The count now compares each wire's sorted shapes. With it, the revision against its base::
+
+    cells_added 150
+    cells_resized 1
+    nets_rerouted_clock 3
+    nets_rerouted_own 274
+    nets_rerouted_other 45
+    FAIL: 2 clock nets routed again without gaining a sink (clknet_3_3__leaf_u_core.u_lookup.u_set_state.g_group\[29\].group_clk, clknet_3_7__leaf_u_core.u_lookup.u_set_state.g_group\[2\].group_clk)
+
+The third clock net is the leaf that gains the four flops. The check after the pass found 47 markers between two nets over the area of the routed nets (31 corner spacing on M2 to M4 and 16 end-of-line keep-out), which the router had not reported, some of them between nets that the pass did not touch (``net12020`` and ``u_core.match_id[20]``). The same check over the same area of release 1.2's signed-off base reports 45 (30 corner spacing, 15 end-of-line keep-out), which its sign-off did not fail, so most or all of the 47 stand in the base too. The check now compares with a run on the placed change, and it is run only when the pass holds nets: over the revision's area it took 29.8 GB, and beside a route pass it drove the machine out of memory (the kernel stopped the base's hold ECO pass).
+
+This is the mode that ``route_passes.tcl`` now uses (``route_pass_hold none``), because it is the only one in which the router judges every rule that it judges in the first route. It is not yet fit for the release of the revision: a clock net that the router rips up in a marker is routed again, and the ECO count fails on it, as on the two leaves above.
 
 Not run
 -------

@@ -47,7 +47,12 @@ proc cells_of {path} {
     dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] $flop $clock $drives_clock]
   }
 
-  # each signal net with its class, terminals and a checksum of its wire
+  # Each signal net with its class, terminals and a checksum of its wire's shapes. The shapes are compared
+  # rather than the wire's encoding, because a route pass writes the wires of nets with a non-default rule
+  # again without the rule's marks while their shapes stay the same.
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
   set nets [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -56,12 +61,21 @@ proc cells_of {path} {
     set wire [$net getWire]
     set checksum none
     if {$wire ne "NULL"} {
-      set text {}
-      set count [$wire length]
-      for {set index 0} {$index < $count} {incr index} {
-        append text [$wire getOpcode $index] , [$wire getData $index] " "
+      set shapes {}
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+          set box [odb::dbWirePathShape_shape_get $shape]
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            set layer [expr {$via ne "NULL" ? [$via getName] : [[$box getVia] getName]}]
+          } else {
+            set layer [[$box getTechLayer] getName]
+          }
+          lappend shapes "$layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
       }
-      set checksum [zlib crc32 $text]
+      set checksum [zlib crc32 [join [lsort $shapes] \n]]
     }
     dict set nets [$net getName] [list [expr {[$net getSigType] eq "CLOCK"}] [lsort $terms] $checksum]
   }

@@ -7,10 +7,26 @@ close $file
 
 # The router does not judge corner spacing against held wiring (4 misses in the fix's first sign-off), and in
 # the routing session the check sees the held nets as it does, so the written database is checked in a session
-# of its own, over the area of the routed nets. The base is clean there, so every marker between two nets fails
-# the pass. The next pass routes those nets again, and blocks the spot where one of them is a held clock net.
-# Markers of a single net are left to the router and to sign-off, since the check reports them on the clean
-# base too.
+# of its own, over the area of the routed nets. The check also reports markers that the signed-off base has (45
+# between two nets in the revision's area, runs/eco-05), so a marker fails the pass only if the same check on
+# the pass's input, given as ROUTE_CHECK_BASELINE, did not report it there. The next pass routes the nets of a
+# failing marker again, and blocks the spot where one of them is a held clock net. Markers of a single net are
+# left to the router and to sign-off.
+set units [$block getDbUnitsPerMicron]
+set baseline [dict create]
+if {[info exists ::env(ROUTE_CHECK_BASELINE)]} {
+  if {![file exists $::env(ROUTE_CHECK_BASELINE)]} {
+    puts "route_check: no baseline $::env(ROUTE_CHECK_BASELINE)"
+    exit 1
+  }
+  set file [open $::env(ROUTE_CHECK_BASELINE)]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line ne ""} {
+      dict set baseline $line 1
+    }
+  }
+  close $file
+}
 set routed_names [dict create]
 set area {}
 foreach name $routed {
@@ -40,7 +56,6 @@ if {[llength $area]} {
   set file [open $check_report]
   set text [read $file]
   close $file
-  set units [$block getDbUnitsPerMicron]
   set entries [regexp -all -inline -line -- {violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text]
   if {[llength $entries] != 8 * [regexp -all -line {^\s*violation type:} $text]} {
     puts "route_check: the check's report holds a marker that cannot be read"
@@ -51,13 +66,23 @@ if {[llength $area]} {
       if {![regexp {^net:(.+)$} $source -> name]} continue
       set name
     }]]
-    if {[llength $nets] < 2} continue
+    if {[llength $nets] < 2 || [dict exists $baseline [list $type $nets $layer $x1 $y1 $x2 $y2]]} continue
     set clocks [lmap name $nets {
       if {[dict exists $routed_names $name] || [[$block findNet $name] getSigType] ne "CLOCK"} continue
       set name
     }]
     lappend found [list $type $nets $clocks $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]]
   }
+}
+if {[info exists ::env(ROUTE_CHECK_WRITE_BASELINE)]} {
+  set file [open $::env(ROUTE_CHECK_WRITE_BASELINE) w]
+  foreach marker $found {
+    lassign $marker type nets clocks layer x1 y1 x2 y2
+    puts $file [list $type $nets $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {format %.4f [expr {$value / double($units)}]}]]
+  }
+  close $file
+  puts "route_check: [llength $found] markers between two nets written as the baseline"
+  exit 0
 }
 if {[llength $found]} {
   set file [open $::env(ROUTE_PASS_DRC) w]

@@ -103,6 +103,25 @@ proc route_in_passes {placed output reroute iterations passes reports prefix} {
   puts $file [join $::route_pass_cells \n]
   close $file
   set drc_report $reports/[file tail $prefix]_drc.rpt
+  # Markers that the check reports on the placed change already, before any pass. The check runs only when the
+  # pass holds nets as fixed wiring, since with nothing held the router judges every rule itself, and over the
+  # revision's area the check took 30 GB (runs/eco-05).
+  set checked [expr {$::route_pass_hold ne "none"}]
+  set routed_file ${prefix}_routed.txt
+  set file [open $routed_file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      puts $file [$net getName]
+    }
+  }
+  close $file
+  set baseline ${prefix}_check_baseline.txt
+  file delete $baseline
+  if {$checked && [catch {exec env FLOW_INPUT=$placed ROUTE_PASS_ROUTED=$routed_file ROUTE_PASS_DRC=$drc_report \
+      ROUTE_CHECK_WRITE_BASELINE=$baseline openroad -no_init -threads [ord::thread_count] -exit flow/scripts/route_check.tcl \
+      > $reports/[file tail $prefix]_check_baseline.log 2>@1}] || ($checked && ![file exists $baseline])} {
+    error "route_passes: the check of the placed change did not run, see $reports/[file tail $prefix]_check_baseline.log"
+  }
   while {$count < $passes} {
     incr count
     set file [open $nets_file w]
@@ -120,10 +139,10 @@ proc route_in_passes {placed output reroute iterations passes reports prefix} {
     lassign [pass_outcome $status $drc_report $route_log $output] outcome markers cause
 
     # a clean pass is checked again against the nets it held, in a session of its own
-    if {$outcome eq "clean"} {
+    if {$checked && $outcome eq "clean"} {
       set check_log $reports/[file tail $prefix]_check_$count.log
       set check_status [catch {exec env FLOW_INPUT=$output ROUTE_PASS_ROUTED=$routed_file ROUTE_PASS_DRC=$drc_report \
-        ROUTE_PASS_BLOCKS_FOUND=$found_file openroad -no_init -threads [ord::thread_count] -exit flow/scripts/route_check.tcl \
+        ROUTE_PASS_BLOCKS_FOUND=$found_file ROUTE_CHECK_BASELINE=$baseline openroad -no_init -threads [ord::thread_count] -exit flow/scripts/route_check.tcl \
         > $check_log 2>@1}]
       if {$check_status && [file exists $found_file]} {
         set markers [drc_marker_count $drc_report]
