@@ -280,7 +280,7 @@ The hold ECO routes only what it changed. The wires of every net on a new or cha
 
 Holding the kept nets as fixed special wiring was tried first and is kept as a mode of ``route_pass.tcl`` (``ROUTE_PASS_HOLD``). With every net held the hold ECO routed in 9 seconds, but the router does not judge corner spacing against special wiring, and the metal fix's sign-off found four such markers; with only the clock nets held, the revision's first iteration left thousands of markers (runs/eco-05).
 
-``make route-eco-count`` compares the hold ECO's database with the post-route database it started from (``scripts/eco_count.tcl``). A net counts as routed again when its wire differs in any opcode or coordinate, and it is classed as a clock net (signal type ``CLOCK``), as the change's own (new, with other terminals, or on a changed cell) or as other. The count fails on a clock net routed again, unless the net only gained the clock pins of new flops. On release 1.2's hold ECO it fails, with 156 clock nets, 4 of the change's own and 76 others routed again (runs/eco-05).
+``make route-eco-count`` compares the hold ECO's database with the post-route database it started from (``scripts/eco_count.tcl``). A net counts as routed again when its wire differs in any opcode or coordinate, and it is classed as a clock net (signal type ``CLOCK``), as the change's own (new, with other terminals, or on a changed cell) or as other. The count fails on a clock net routed again, unless the net only gained the clock pins of new flops. On release 1.2's hold ECO it fails, with 136 clock nets, 4 of the change's own and 70 others routed again (runs/eco-05).
 
 The final stage writes the database, the DEF and the netlist before any parasitics are read, then extracts parasitics with the platform's rules and reports timing at both corners. The GDS is streamed by KLayout from the DEF with the cell layouts of the three Vt libraries. The SRAMs have only abstracts in the kit, so their cells stay empty in the GDS.
 

@@ -19,12 +19,12 @@ The hold ECO's one pass of route-08, from its log::
 
 The new ECO count (``scripts/eco_count.tcl``, ``make route-eco-count``) on route-08's databases before and after the hold ECO fails, as it should::
 
-    nets_rerouted_clock 156
+    nets_rerouted_clock 136
     nets_rerouted_own 4
-    nets_rerouted_other 76
-    FAIL: 156 clock nets routed again without gaining a sink (cfg_clk, clk, clknet_0_cfg_clk, ...)
+    nets_rerouted_other 70
+    FAIL: 136 clock nets routed again without gaining a sink (clknet_0_cfg_clk, clknet_0_cfg_clk_regs, clknet_0_clk, ...)
 
-(184 clock wires were removed; 28 came back identical.) The revision of route-08 against its base: the changed leaf ``clknet_leaf_103_clk_regs`` reached its 20 registers at 488.0 to 546.7 ps at SS in the base and its 24 at 495.2 to 556.3 ps in the revision, and the worst path's launch clock (``u_core.u_tracker.install_bank_set[1]_reg``, slack +14.9 and +14.7 ps) arrived at 464.3 and 464.4 ps (``scripts/clock_arrivals.tcl``).
+(184 clock wires were removed and routed again; 48 came back with the same shapes. Its first version compared the wires' encoding and read 156 clock nets and 76 others.) The revision of route-08 against its base: the changed leaf ``clknet_leaf_103_clk_regs`` reached its 20 registers at 488.0 to 546.7 ps at SS in the base and its 24 at 495.2 to 556.3 ps in the revision, and the worst path's launch clock (``u_core.u_tracker.install_bank_set[1]_reg``, slack +14.9 and +14.7 ps) arrived at 464.3 and 464.4 ps (``scripts/clock_arrivals.tcl``).
 
 Every net held
 --------------

@@ -36,5 +36,5 @@ hold-02,study on the route-06 databases: reset inputs launched from virtual cloc
 route-07,base of release 1.2 to GDS (chains restitched by leaf; hold repaired at global route; hold ECO changed nothing; 54 spare clusters); sign-off FAIL on clock slew at 4 spare flops and 2 exception comments (both fixed in the flow; not yet laid out again),+27.9 (sign-off),0,+10.2 (sign-off FF; both modes),0,0,8804 (sign-off cell area),56.3,runs/route-07.rst
 route-08,release 1.2: one make signoff from a clean checkout of 9d6dc29 with an empty build folder in 5 h 21 min; SIGNOFF PASS at mrigal_slc and mrigal_slc_eco with every project check and the proof; 1969 hold delay cells; hold ECO 2 cells routed incrementally in one pass; the revision routed in one pass with no Vt swap,+14.9 (sign-off),0,+11.3 (sign-off FF; both modes),0,0,8805 (sign-off cell area),56.3,runs/route-08.rst
 release-03,make release at 9d6dc29 on the build of route-08: SIGNOFF PASS at mrigal_slc and mrigal_slc_eco under the release bars (record 23 of 23 each) in 70 min,,,,,,,,runs/release-03.rst
-eco-05,"trials of the ECO route passes on route-08's databases: every net held (hold ECO 4 nets clean in 9 s, but corner spacing against held wiring unjudged), only clocks held (thousands of markers), rule lifted and nothing held (hold ECO 10 markers after iteration 0 against 959; revision 1413 against 2632); ECO count fails on release 1.2's hold ECO (156 clock nets)",,,,,,,,runs/eco-05.rst
+eco-05,"trials of the ECO route passes on route-08's databases: every net held (hold ECO 4 nets clean in 9 s, but corner spacing against held wiring unjudged), only clocks held (thousands of markers), rule lifted and nothing held (hold ECO 10 markers after iteration 0 against 959; revision 1413 against 2632); ECO count fails on release 1.2's hold ECO (136 clock nets by shape)",,,,,,,,runs/eco-05.rst
 metal-01,"access-error fix on release 1.2's base: 6 spares of cluster 1, 0 cells changed, 20 nets; sign-off without the function group: 21 checks pass, routing fails on 4 corner-spacing markers of the held pass mode; bench, mutants and coverage of the level pass",+14.9 (sign-off),0,+11.2 (sign-off FF),0,4 (corner spacing),,56.3,runs/metal-01.rst
