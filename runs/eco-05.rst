@@ -48,7 +48,7 @@ Rule lifted, nothing held
 
 Every net kept as a routed net, with the non-default rule of every kept net lifted for the pass and put back after it, so that the kept clock wires are judged by the rules they were routed to:
 
-- Hold ECO (8 threads, beside other runs): 10 markers after iteration 0, against 959 with the rule (the run was stopped in iteration 1 to free memory).
+- Hold ECO (8 threads, beside other runs): 10 markers after iteration 0, against 959 with the rule (the run was stopped in iteration 1 to free memory). In the stage itself (``make gds`` on main, 14 threads, beside the CI run), the same two delay cells routed clean in one pass with no marker after iteration 0: detailed routing 7.5 minutes, the stage 16.7 minutes and 25.1 GB peak, against 52.4 minutes for release 1.2's stage. ``make route-eco-count`` then gave 4 nets of the change's own, no clock net and no other net (PASS), ``make base-digest-check`` passed, and the final timing read +14.86 ps setup and +11.08 ps hold.
 - Revision (14 threads, partly beside a sign-off run): 1,413, 123, 71 and 0 markers after iterations 0 to 3, against 2,632 after iteration 0 in eco-04 with the clock wires removed. Pin access took about 6 minutes and detailed routing 24.9 (iteration 0 9.8, iteration 1 12.3); 32 minutes in all, 25.9 GB peak.
 
 The router writes every wire of the block back. The wires of the 184 nets with a rule lost the rule's marks in their encoding, so the count first read all of them as routed again although their shapes are equal (the rule sets double spacing only, not width: ``clknet_0_clk_regs`` has the same 29 shapes, in 173 entries against 196). The count now compares each wire's sorted shapes. With it, the revision against its base::
@@ -67,4 +67,4 @@ This is the mode that ``route_passes.tcl`` now uses (``route_pass_hold none``), 
 Not run
 -------
 
-The stages were not run end to end with the final mode in this session, and no sign-off of the hold ECO or the revision was made with it. The pass minutes, nets routed again and markers by iteration of the final mode, and the revision's arrivals at its changed leaf and worst launch, are left to the release run.
+The revision's stage was not run with the final mode (only its pass, above), and no sign-off of the base, the revision or the fix was made with it. The revision's arrivals at its changed leaf and worst launch with the final mode are left to the run that fixes its clock leaves.

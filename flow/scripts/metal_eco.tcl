@@ -180,7 +180,7 @@ foreach change $changes {
   }
 }
 
-# Only the nets that gained or lost a pin lose their wires, and the passes route them with every other net held.
+# Only the nets that gained or lost a pin lose their wires, and the passes route them on the kept wires.
 # No cell is added, moved or resized, and the fill stays.
 dict for {name net} $touched {
   if {[set wire [$net getWire]] ne "NULL"} {

@@ -91,8 +91,8 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental
 
-# The change is routed with every other net held, in the passes of the revision's layout stage. A full route
-# from the guides is the fallback.
+# The change is routed on the kept wires, in the passes of the revision's layout stage. A full route from the
+# guides is the fallback.
 set output_root [file rootname $::env(FLOW_OUTPUT)]
 if {!$changed} {
   set route_path "none, no cell changed"

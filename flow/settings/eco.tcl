@@ -7,8 +7,8 @@ set eco_flop_cell SDFHx1_ASAP7_75t_L
 set eco_hold_margin 10.0
 set eco_hold_passes 4
 
-# The change's nets are routed in passes of this many iterations, each in a session of its own from the placed
-# change with every other net held as fixed wiring. A pass also routes again every net that an earlier pass
+# The change's nets are routed on the kept wires in passes of this many iterations, each in a session of its own
+# from the placed change (flow/scripts/route_pass.tcl). A pass also routes again every net that an earlier pass
 # named in a marker or in DRT-1231 (runs/eco-04). If no pass routes clean, every signal net is routed again from
 # its guides.
 set eco_incremental_iterations 10
