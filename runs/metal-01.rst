@@ -77,7 +77,20 @@ Sign-off
      - 1.18%, 97.3 mW
      - 1.18%, 97.3 mW
 
+With the rules lifted
+---------------------
+
+The fix was laid out again on the base whose hold ECO was routed with the rules lifted (runs/eco-05), with the same plan and the same six spares (``make metal-gds``, 14 threads, beside the CI run). The pass routed the 20 nets clean in one pass: 39, 6, 5 and 0 markers after iterations 0 to 3, detailed routing 19.5 minutes, the stage 28.4 minutes and 26.7 GB peak. ``make metal-count``::
+
+    cells_changed 0
+    nets_rerouted_clock 0
+    nets_rerouted_own 20
+    nets_rerouted_other 3
+    PASS: 0 cells changed
+
+The flow's final timing read +14.86 ps setup and +11.21 ps hold.
+
 Not run
 -------
 
-The fix was not laid out again with the final pass mode, and its full sign-off, flow, Vt, clock, scan and four-state checks, ECO count and views were not run in this session.
+The sign-off command was not run on the layout with the rules lifted, so the corner-spacing failure of the held layout is not yet shown to be gone. The full sign-off with the function group (gate-level runs on both netlists among them), the Vt, clock, scan and four-state checks and the views of the level were not run in this session. The flow check ran on the held layout only.
