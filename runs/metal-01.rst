@@ -88,9 +88,9 @@ The fix was laid out again on the base whose hold ECO was routed with the rules 
     nets_rerouted_other 3
     PASS: 0 cells changed
 
-The flow's final timing read +14.86 ps setup and +11.21 ps hold.
+The flow's final timing read +14.86 ps setup and +11.21 ps hold. ``signoff run signoff/mrigal_slc_metal_eco.toml --only routing`` on that layout passed (5 of 5 items, 529 s), so the corner-spacing markers of the held layout are gone.
 
 Not run
 -------
 
-The sign-off command was not run on the layout with the rules lifted, so the corner-spacing failure of the held layout is not yet shown to be gone. The full sign-off with the function group (gate-level runs on both netlists among them), the Vt, clock, scan and four-state checks and the views of the level were not run in this session. The flow check ran on the held layout only.
+The sign-off command ran only its routing check on the layout with the rules lifted. The full sign-off with the function group (gate-level runs on both netlists among them), the Vt, clock, scan and four-state checks and the views of the level were not run in this session. The flow check ran on the held layout only.

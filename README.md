@@ -16,12 +16,12 @@ Release 1.3 is in progress on main and is not signed off. It adds a third level,
 
 - Base layers held: `make base-digest-check` compares the base's sorted instance list (name, cell, place, orientation) with the digest of release 1.2's base (`flow/base_layers.sha256`, 133,027 instances). The base rebuilt on main passes it, and `make base-digest-test` (in CI) shows it failing on a cell moved, flipped, resized or removed.
 - ECO routes: a pass lifts the non-default rule of every kept net for the route and puts it back after it, so the 184 clock nets of the tree are no longer judged by the rule's spacing and removed. The base's hold ECO now routes its two delay cells clean in one pass (16.7 minutes for the stage, against 52.4) with no clock net and no other net routed again, and the base's final timing (+14.86 ps setup, +11.08 ps hold) and digest are unchanged; the revision's change routed clean in four iterations (1,413, 123, 71, 0) in 32 minutes, with 274 nets of the change, 45 others and 3 clock nets routed again (the leaf that gains the new flops and two gated leaves). The ECO count (`make route-eco-count`, `make eco-count`, `make metal-count`) compares each wire's shapes and reports the nets routed again as clock, the change's own and other, and fails on a clock net routed again unless it only gained the clock pins of new flops: it fails on release 1.2's hold ECO (136 clock nets) and on that revision trial (2). Holding the kept nets as fixed special wiring was tried first and kept as a mode; the router does not judge corner spacing against such wiring, so a check in a session of its own then follows each pass (runs/eco-05).
-- The metal fix: patches in `eco/metal/` with the directed test `access_errors` (bench, mutants 30 of 30 and 20 of 20, coverage pass), the mapping onto spare kinds proved against the patched synthesis with z3 (`scripts/metal_eco_plan.py`), the layout stage `flow/scripts/metal_eco.tcl`, the level's sign-off configuration and views. In its trial six spares of cluster 1 carried the fix with no cell changed, and the sign-off command passed equivalence, the frozen base layers, slack (setup +14.9 ps at SS, hold +11.2 ps at FF), LVS, DRC, IR drop and every other check it ran except routing, where four corner-spacing markers were left by the held pass mode of that trial. Laid out again with the rules lifted, the fix routed clean in one pass (28.4 minutes for the stage) with no cell changed, no clock net and 3 other nets routed again; that layout has not been through the sign-off command.
+- The metal fix: patches in `eco/metal/` with the directed test `access_errors` (bench, mutants 30 of 30 and 20 of 20, coverage pass), the mapping onto spare kinds proved against the patched synthesis with z3 (`scripts/metal_eco_plan.py`), the layout stage `flow/scripts/metal_eco.tcl`, the level's sign-off configuration and views. In its trial six spares of cluster 1 carried the fix with no cell changed, and the sign-off command passed equivalence, the frozen base layers, slack (setup +14.9 ps at SS, hold +11.2 ps at FF), LVS, DRC, IR drop and every other check it ran except routing, where four corner-spacing markers were left by the held pass mode of that trial. Laid out again with the rules lifted, the fix routed clean in one pass (28.4 minutes for the stage) with no cell changed, no clock net and 3 other nets routed again, and the sign-off command's routing check passed on it; the other checks have not run on that layout.
 - The chain: the revision's layout and then the fix's run beside the base's sign-off, one detailed route at a time, and the two revisions' sign-offs and checks then run side by side. Every stage writes its time and peak memory beside its log.
 
 Open for release 1.3:
 - The revision's route pass still routes clock nets again where the router rips them up in a marker (two gated leaves in its trial), so its ECO count fails; a pass that keeps every clock wire and that the router judges in full is not found yet (runs/eco-05).
-- The clean `make signoff` of all three levels from an empty build folder, started at the start of a session, and `make release` on its build. No level of release 1.3 has been signed off in full: the metal fix's trial sign-off ran without its function group, on a layout of the held mode, and failed routing on four corner-spacing markers; its layout with the rules lifted has not been signed off (runs/metal-01).
+- The clean `make signoff` of all three levels from an empty build folder, started at the start of a session, and `make release` on its build. No level of release 1.3 has been signed off in full: the metal fix's trial sign-off ran without its function group, on a layout of the held mode, and failed routing on four corner-spacing markers; its layout with the rules lifted has passed only the routing check (runs/metal-01).
 - The first detailed route (85 minutes, markers at the supply's M3 via pads) stays as in release 1.2, because changing it would change the base's cells through hold repair.
 - Spare flops on `cfg_clk` wait for the next release that changes the base layers.
 - The bench runs of each level take about 45 s in all, over the 40 s that the sign-off notes as slowing its gate-level runs and mutants. This is a note of the command, not a bar.
