@@ -347,7 +347,7 @@ The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of 32-bit 
      - ``FILL_ERROR_COUNT``
      - RO
      - 0
-     - fill responses with ``fill_rsp_error``
+     - fill responses with ``fill_rsp_error`` to an outstanding request
    * - 0x030
      - ``STALL_COUNT``
      - RO
@@ -359,11 +359,11 @@ The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of 32-bit 
      - 0
      - fill responses dropped as unexpected
 
-The counters are 32 bits wide, wrap, and are cleared by the main reset. ``HIT_COUNT`` plus ``MISS_COUNT`` equals the number of records that have finished their lookup.
+Every bit that the table does not name reads 0, and writes to it are ignored. The counters are 32 bits wide, wrap, and are cleared by the main reset. ``HIT_COUNT`` plus ``MISS_COUNT`` equals the number of records that have finished their lookup.
 
-The main domain works from its own copies of ``enable``, ``parity_inject`` and the table base. A write to ``CTRL``, ``BASE_HI`` or ``DESC_COMMIT`` is answered on ``B`` only after the main domain has taken it: for ``CTRL`` once the copies are loaded and a requested invalidate has started, for ``BASE_HI`` once the base copy is loaded, for ``DESC_COMMIT`` once the descriptor is written. While the main domain is out of reset a ``DESC_COMMIT`` or ``CTRL`` write is answered within 12 ``cfg_clk`` cycles of its later ``AW`` or ``W`` handshake. A ``BASE_HI`` write waits in addition for every outstanding fill to return. For other writes the register changes, and ``axi_bvalid`` rises, at the edge of the later of the ``AW`` and ``W`` handshakes, so the ``B`` handshake can come at the next ``cfg_clk`` edge. No record is accepted while ``enable`` is 0.
+The main domain works from its own copies of ``enable``, ``parity_inject`` and the table base. A write to ``CTRL``, ``BASE_HI`` or ``DESC_COMMIT`` with a nonzero ``axi_wstrb`` is answered on ``B`` only after the main domain has taken it: for ``CTRL`` once the copies are loaded and a requested invalidate has started, for ``BASE_HI`` once the base copy is loaded, for ``DESC_COMMIT`` once the descriptor is written. While the main domain is out of reset a ``DESC_COMMIT`` or ``CTRL`` write is answered within 12 ``cfg_clk`` cycles of its later ``AW`` or ``W`` handshake. A ``BASE_HI`` write waits in addition for every outstanding fill to return. For other writes the register changes, and ``axi_bvalid`` rises, at the edge of the later of the ``AW`` and ``W`` handshakes, so the ``B`` handshake can come at the next ``cfg_clk`` edge. A write to ``CTRL``, ``BASE_HI`` or ``DESC_COMMIT`` with ``axi_wstrb`` 0 is no command. It changes nothing, and ``axi_bvalid`` rises at the edge of the later handshake, as for other writes. No record is accepted while ``enable`` is 0.
 
-The slave serves one access at a time. While idle it holds ``axi_awready`` and ``axi_wready`` high and ``axi_arready`` low. ``axi_arready`` rises in the cycle after ``axi_arvalid`` is seen with neither ``axi_awvalid`` nor ``axi_wvalid``, so a write offered together with a read goes first. Read data are taken at the ``AR`` handshake and ``axi_rvalid`` rises at that edge. Every ready stays low from the first accepted channel of an access until its ``B`` or ``R`` handshake. An access in progress when ``cfg_rst_n`` is asserted is dropped without a response, so the AXI master must be reset with ``cfg_rst_n``. ``STATUS`` bit 1 reads 1 from the ``B`` response of an invalidating write until the invalidate has finished, and an invalidate requested while one runs is merged into it.
+The slave serves one access at a time. While idle it holds ``axi_awready`` and ``axi_wready`` high and ``axi_arready`` low. ``axi_arready`` rises in the cycle after ``axi_arvalid`` is seen with neither ``axi_awvalid`` nor ``axi_wvalid``, so a write offered together with a read goes first. Read data are taken at the ``AR`` handshake and ``axi_rvalid`` rises at that edge. During a write the slave lowers the ready of each write channel at that channel's handshake and holds ``axi_arready`` low, so ``AW`` and ``W`` can come in either order. Both write readies rise again at the ``B`` handshake. ``axi_awready`` and ``axi_wready`` are low from the cycle in which ``axi_arready`` rises until the ``R`` handshake. An access in progress when ``cfg_rst_n`` is asserted is dropped without a response, so the AXI master must be reset with ``cfg_rst_n``. ``STATUS`` bit 1 reads 1 from the ``B`` response of an invalidating write until the invalidate has finished, and an invalidate requested while one runs is merged into it.
 
 Resets
 ------
@@ -399,7 +399,7 @@ The node-return stages are in neither reset. ``node_out`` equals ``node_in`` of 
 Scan
 ----
 
-With ``scan_mode`` high the reset synchronisers are bypassed and the macros are not written. With ``scan_en`` high every flop shifts from ``scan_in[k]`` to ``scan_out[k]`` along chain k. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``cfg_clk``. Both inputs must be 0 in functional use.
+With ``scan_mode`` high the reset synchronisers are bypassed and the macros are not written. With ``scan_en`` high every functional flop shifts from ``scan_in[k]`` to ``scan_out[k]`` along chain k. The 54 spare flops are on no chain. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``cfg_clk``. Both inputs must be 0 in functional use.
 
 Reordering revision
 -------------------

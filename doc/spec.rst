@@ -140,7 +140,7 @@ A miss whose identifier matches an entry in any state other than FREE merges int
 
 The response is registered at the port, and the word is broadcast from that register in the cycle after the response is accepted, not at the macro write. Whether the tag names an entry in WAIT is decided at acceptance, so a request accepted at the same edge cannot turn a stray response into a real one. Window entries that wait on that tracker index take it, and every window entry clears its hold bit for that index. A record entering the window in the broadcast cycle takes the word if it merged into that index and has its hold bit for the index cleared whatever its identifier, because the broadcast that would clear it is already over. A record that matches an entry in INSTALL or RETIRE takes the stored word as it enters the window, so it neither requests a second fill nor waits for a broadcast that has passed. Hold bits are set only from entries in REQUEST or WAIT.
 
-The response waits in a one-entry install register, and ``fill_rsp_ready`` is low while it is full. The install takes its bank in a cycle when stage H is empty or reads the other bank and stage C is not reading that bank again during a stall. If no such cycle comes within four cycles the install is forced and the record in H waits one cycle. A stalled record in C whose bank was taken by an install reads its set again before it may advance. RETIRE lasts three cycles, which covers every record in H to M that read the bank before the write.
+The response waits in a one-entry install register, and ``fill_rsp_ready`` is low while it is full. The install takes its bank in a cycle when stage H is empty or reads the other bank and stage C is not reading that bank again during a stall. The install register is loaded at the edge that ends the broadcast cycle. An install refused for four cycles is forced at the sixth edge after its response is accepted. A record in H that reads the same bank waits at that edge, so the forced install holds ``rec_ready`` low at that edge only. A stalled record in C whose bank was taken by an install reads its set again before it may advance. RETIRE lasts three cycles, which covers every record in H to M that read the bank before the write.
 
 A miss that finds no free entry stalls stages A to M until one frees. The records in H and C read their sets again, so stalled cycles count toward RETIRE and the stall cannot wait on itself.
 
@@ -179,7 +179,7 @@ The 528-bit bus enters on the north edge, passes two register stages (``node_sta
 Floorplan
 ---------
 
-The outline is derived from area at 52% utilisation and was fixed at RTL freeze (see below). The floorplan stage takes the synthesised cell area (6,659 um2), adds what the scan swap costs (757 um2 for 10,384 flops at 0.0729 um2 each), an estimate of the taps (141 um2) and the macros (8,618 um2), and divides by 0.52, which gives 31,108 um2. At 2:1 that is a core of 249.4 x 124.7 um, rounded up to whole rows and sites: 249.48 x 124.74 um (1,155 sites by 231 rows, 31,120 um2) in a die of 257.48 x 128.74 um (33,148 um2), with a ring of 4 um east and west and 2 um north and south. On the placed, scan-inserted netlist before timing repair, the standard cells take 7,416 um2, the taps 66 um2 and the macros 8,618 um2, which is 51.9% of the 31,046 um2 that the rows and macros cover (``make flow-check``). Utilisation counts standard cells, taps and macros over the core. The first outline, from the plan's estimates, was 232 x 116 um and came to 63% on the real netlist.
+The outline is derived from area at 52% utilisation and was fixed at RTL freeze (see below). The floorplan stage takes the synthesised cell area (6,659 um2), adds what the scan swap costs (757 um2 for 10,384 flops at 0.0729 um2 each), an estimate of the taps (141 um2) and the macros (8,618 um2), and divides by 0.52, which gives 31,108 um2. At 2:1 that is a core of 249.4 x 124.7 um, rounded up to whole rows and sites: 249.48 x 124.74 um (1,155 sites by 231 rows, 31,120 um2) in a die of 257.48 x 128.74 um (33,148 um2), with a ring of 4.94 um west, 3.06 um east and 2 um north and south. On the placed, scan-inserted netlist before timing repair, the standard cells take 7,416 um2, the taps 66 um2 and the macros 8,618 um2, which is 51.9% of the 31,046 um2 that the rows and macros cover (``make flow-check``). Utilisation counts standard cells, taps and macros over the core. The first outline, from the plan's estimates, was 232 x 116 um and came to 63% on the real netlist.
 
 RTL freeze
 ~~~~~~~~~~
@@ -220,7 +220,7 @@ The feed points for the static drop analysis are the M9 supply straps along thei
 Test
 ----
 
-Every flop is a scan flop. There are 16 chains, 15 on ``clk`` and one on ``cfg_clk``, so no chain crosses clocks, and no chain ends on a synchroniser's first stage. ``scan_mode`` bypasses the reset synchronisers and blocks macro writes during shift. No spare flops are inserted. The four flops of the reordering change join existing clock leaves and scan chains.
+Every functional flop is a scan flop. There are 16 chains, 15 on ``clk`` and one on ``cfg_clk``, so no chain crosses clocks, and no chain ends on a synchroniser's first stage. ``scan_mode`` bypasses the reset synchronisers and blocks macro writes during shift. The 54 spare flops are scan flops with ``D``, ``SI`` and ``SE`` tied low. They are on no chain, and a spare flop joins one only when a fix uses it. The four flops of the reordering change join existing clock leaves and scan chains.
 
 Reordering revision
 -------------------
