@@ -92,7 +92,7 @@ Mapping is for the slow corner (SS, 0.63 V, 100 C), LVT only, with ABC driven by
 Floorplan
 ---------
 
-The outline follows from area. With ``outline_from_utilisation`` set, as it is now, the floorplan stage derives the core from the synthesized, scan-swapped area at 52% utilisation and a 2:1 aspect, snapped to the site grid with the width exactly twice the height, inside a ring of 4.94 um west, 3.06 um east and 2 um north and south. For the current netlist that is a core of 250.56 x 125.28 um in a die of 258.56 x 129.28 um. With the setting cleared, the first outline of the plan (core 232 x 116 um, die 240 x 120 um) is used. The floorplan stage also writes the outline that the synthesized area would need at 52% utilisation to ``floorplan_outline.txt``:
+The outline is frozen at a core of 249.48 x 124.74 um inside a ring of 4.94 um west, 3.06 um east and 2 um north and south, a die of 257.48 x 128.74 um (``core_width`` and ``core_height``, with ``outline_from_utilisation`` cleared). With ``outline_from_utilisation`` set, the floorplan stage would instead derive the core from the synthesized, scan-swapped area at 52% utilisation and a 2:1 aspect, snapped to the site grid with the width exactly twice the height. The floorplan stage also writes the outline that the synthesized area would need at 52% utilisation to ``floorplan_outline.txt``:
 
 .. math::
 
