@@ -66,8 +66,13 @@ set_output_delay {*}$outside -max 555 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # clk: reset
-# rst_n is asynchronous to clk, so the path into the first synchroniser stage is only bounded in length
-set_max_delay 555 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells *u_main_reset_sync*stage1*]
+# The timer skips asynchronous set arcs by default. They are timed here, so that the assertion from rst_n through
+# the synchroniser stages' set pins to every flop and handshake output of the domain is held to one clk cycle from
+# the pin, and a fall of rst_n at or before a clk edge blocks every transfer of the domain from the next edge.
+set ::sta_preset_clear_arcs_enabled 1
+# The release of rst_n at the stages' set pins is asynchronous to clk, so recovery there is only bounded in length.
+# The bound keeps both stages released within one cycle, and the second stage samples the 1 that it is set to.
+set_max_delay 555 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells *u_main_reset_sync*stage*]
 # rst_n has no hold relation to clk, and the synchroniser absorbs a late or early edge. In shift mode the tester
 # drives it from the mean arrival of clk, so the flow times that hold in the same database. The late edge is
 # launched from a virtual clock without latency, as in functional mode: given on clk with -add_delay, it took the
@@ -76,6 +81,8 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
   create_clock -name rst_n_async -period 1111 -waveform {0 555.5}
   set_input_delay -clock rst_n_async -max 0 [get_ports rst_n]
   set_input_delay {*}$outside -min 0 -add_delay [get_ports rst_n]
+  # scan_mode bypasses the stages in shift, and in functional mode their removal is asynchronous, so no hold check
+  set_false_path -hold -from [get_ports rst_n] -to [get_cells *u_main_reset_sync*stage*]
 } else {
   set_input_delay -clock clk 0 [get_ports rst_n]
   # asynchronous in functional mode, so no hold check
@@ -98,13 +105,16 @@ set_output_delay {*}$outside -max 555 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # cfg_clk: reset
-# cfg_rst_n is asynchronous to cfg_clk, so the path into the first synchroniser stage is only bounded in length
-set_max_delay 555 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_cells *u_cfg_reset_sync*stage1*]
+# The assertion from cfg_rst_n through the set arcs is held to one cfg_clk cycle, as for rst_n. Its release at the
+# stages' set pins is asynchronous to cfg_clk, so recovery there is only bounded in length.
+set_max_delay 555 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_cells *u_cfg_reset_sync*stage*]
 # cfg_rst_n has no hold relation to cfg_clk; in shift mode the flow times it as for rst_n
 if {[info exists ::flow_scan_free] && $::flow_scan_free} {
   create_clock -name cfg_rst_n_async -period 2222 -waveform {0 1111}
   set_input_delay -clock cfg_rst_n_async -max 0 [get_ports cfg_rst_n]
   set_input_delay {*}$outside -min 0 -add_delay [get_ports cfg_rst_n]
+  # scan_mode bypasses the stages in shift, and in functional mode their removal is asynchronous, so no hold check
+  set_false_path -hold -from [get_ports cfg_rst_n] -to [get_cells *u_cfg_reset_sync*stage*]
 } else {
   set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
   # asynchronous in functional mode, so no hold check

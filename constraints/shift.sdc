@@ -45,6 +45,8 @@ set_input_delay {*}$outside -max $tester_budget $main_inputs
 set_input_delay {*}$outside -min 0 $main_inputs
 set_output_delay {*}$outside -max $tester_budget $main_outputs
 set_output_delay {*}$outside -min 0 $main_outputs
+# scan_mode bypasses the synchroniser stages, so their removal from the reset input is not checked
+set_false_path -hold -from [get_ports rst_n] -to [get_cells *u_main_reset_sync*stage*]
 
 # cfg_clk: scan chain 15
 set outside [at_mean_arrival cfg_clk]
@@ -60,3 +62,5 @@ set_input_delay {*}$outside -max $tester_budget $cfg_inputs
 set_input_delay {*}$outside -min 0 $cfg_inputs
 set_output_delay {*}$outside -max $tester_budget $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
+# scan_mode bypasses the synchroniser stages, so their removal from the reset input is not checked
+set_false_path -hold -from [get_ports cfg_rst_n] -to [get_cells *u_cfg_reset_sync*stage*]

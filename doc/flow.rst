@@ -100,7 +100,7 @@ The outline follows from area. With ``outline_from_utilisation`` set, as it is n
 
 where the scan term is the area added by swapping each ``DFFHQNx1`` (0.2916 um2) for ``SDFHx1`` (0.3645 um2). The floorplan check judges utilisation on the area that the placement stage records before any repair, within one point of 52%.
 
-Every flop is swapped for the scan flop of the same drive by ``scan_swap.tcl``. Its ``SE`` goes to ``scan_en``, and its ``SI`` is looped to its own ``QN`` until the chains are stitched.
+Every flop is swapped for the scan flop of the same drive by ``scan_swap.tcl``. Its ``SE`` goes to ``scan_en``, and its ``SI`` is looped to its own ``QN`` until the chains are stitched. The four reset synchroniser flops are the exception. Synthesis maps them to ``DFFASRHQNx1``, the kit's only flop with an asynchronous set, and asserts that there are exactly four, and the swap keeps them and fails on any other flop without a scan twin, because the kit has no scan flop with an asynchronous pin.
 
 Macros are found by name (``*u_tag_b<bank>_w<way>*``, ``*u_entry_b<bank>_w<way>*``, ``*u_desc_<n>*``) and placed by rule. The pins of every macro lie on one vertical M4 edge, so the macros stand in pairs whose pin edges face a shared channel of 10 um, the left macro of each pair mirrored. Bank 0 runs along the north edge and bank 1 along the south edge, from the west edge, with the tag and entry macros of one way in each pair. The descriptor macros form one pair on each edge, flush with the east edge. In the south row both macros of a pair are also mirrored top to bottom, so that the read data pins lie next to the channel mouth in both rows. Every macro is flush with its core edge, so no row sliver is left beside it. Each macro is then moved inwards by less than one track pitch, so that the centre of every signal pin lies on an M4 track and on an M5 track. The pins are 24 nm squares, and the detailed router reaches them only along a track through their centre. With the pins off the tracks, pin access found no planar access point on any macro and routing stopped with DRT-0255 (runs/route-03). Rows shorter than 14 um are removed, so the channels carry no cells and every remaining row can hold a tap. Rows are also cut over 6 um below (or above) each channel mouth to keep the macro pins reachable.
 
@@ -155,7 +155,7 @@ The node bus takes every other M7 track in the band (the ``node_in`` pins with a
 Placement
 ---------
 
-Placement runs at the slow corner with the 5% derates of the constraints. Global placement is timing driven at a target density of 0.60. The chains are then stitched by location by ``scan_stitch.tcl``: the flops of each clock are ordered in a serpentine over columns of 10 um, and the ``clk`` order is cut into 15 chains of equal length, while chain 15 holds every ``cfg_clk`` flop. A chain that would end on a synchroniser's first stage swaps its last two flops. ``scan_out[k]``, tied low in the RTL, is driven from the last flop of chain k. Tie cells are then spread, every port gets a buffer, and ``repair_design`` follows. Setup is repaired on the legal placement, after ``detailed_placement``, and the wires are estimated afresh before each repair and before the report, because the placer leaves the estimates of its last iteration behind (runs/place-04).
+Placement runs at the slow corner with the 5% derates of the constraints. Global placement is timing driven at a target density of 0.60. The chains are then stitched by location by ``scan_stitch.tcl``: the flops of each clock are ordered in a serpentine over columns of 10 um, and the ``clk`` order is cut into 15 chains of equal length, while chain 15 holds every ``cfg_clk`` flop. ``scan_out[k]``, tied low in the RTL, is driven from the last flop of chain k. Tie cells are then spread, every port gets a buffer, and ``repair_design`` follows. Setup is repaired on the legal placement, after ``detailed_placement``, and the wires are estimated afresh before each repair and before the report, because the placer leaves the estimates of its last iteration behind (runs/place-04).
 
 The flow reads ``constraints/func.sdc`` with ``::flow_scan_free`` set, which leaves ``scan_en`` and ``scan_mode`` free, so that shift paths also get hold repair once the clock tree is built. After the tree the same file is read again with ``::clock_tree_built`` set, and port budgets then count from the mean clock arrival. The reset inputs are timed in that file as in both modes at once. Their late edge is launched from a virtual clock of the same period without latency (``rst_n_async``, ``cfg_rst_n_async``), so the path into the first synchroniser stage is bounded by the 555 ps of its max-delay constraint as in functional mode, and their early edge from the mean arrival of their clock, as the tester drives them in shift mode. Both edges were first given on the real clock, with ``-add_delay``, and the late one then took the early one's reference pin, so the flow read 416 ps of clock latency against the max-delay bound and reported -87.85 ps on these two paths (runs/route-06), which sign-off, one mode at a time, does not see. With the virtual clocks the flow's worst setup and hold on the signed-off layout of release 1.1 read +15.79 ps and +8.93 ps, sign-off's +15.8 and +9.3 ps (runs/hold-02).
 
@@ -263,7 +263,7 @@ Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), since the pl
      - ``BUFx4`` delay buffers are added at the ``cfg_clk`` port, one at a time, until its mean register arrival at SS is within 10 ps of that of ``clk``. The target is 20 ps.
    * - Scan restitch
      - ``scan_restitch.tcl``
-     - The chains are cut again by clock leaf. Leaves under one clock gate form a group, and every ungated leaf is a group of its own. The groups are visited in a serpentine over columns of 20 um, the leaves of a group latest clocked first (at FF), and the flops of a leaf by nearest neighbour. The ``clk`` order is cut into 15 chains of equal length, chain 15 holds every ``cfg_clk`` flop, a chain is turned round where that lowers the skew summed over its links, and no chain ends on a synchroniser's first stage. Port buffers keep their ports, and buffers left driving nothing are removed.
+     - The chains are cut again by clock leaf. Leaves under one clock gate form a group, and every ungated leaf is a group of its own. The groups are visited in a serpentine over columns of 20 um, the leaves of a group latest clocked first (at FF), and the flops of a leaf by nearest neighbour. The ``clk`` order is cut into 15 chains of equal length, chain 15 holds every ``cfg_clk`` flop, and a chain is turned round where that lowers the skew summed over its links. Port buffers keep their ports, and buffers left driving nothing are removed.
 
 The stitch by location after global placement ignored the tree, so two thirds of the chain links crossed leaves, clock gates or the gated and ungated branches, and 56% of the hold buffers drove nothing but a scan input (runs/hold-01). Restitched by leaf, 9,623 of the 10,368 links join flops of one leaf, 640 join leaves of one gate and 105 cross gates, against 3,238, 2,869 and 4,261 before, and the scan links that miss hold at FF before repair fall from 1,484 to 23 (runs/hold-02).
 

@@ -368,7 +368,7 @@ The slave serves one access at a time. While idle it holds ``axi_awready`` and `
 Resets
 ------
 
-Each reset input is asynchronous. It passes a two-flop synchroniser in its own domain and then clears its logic synchronously.
+Each reset input is asynchronous. Its fall sets both flops of a two-flop synchroniser in its own domain at once, so the domain enters reset without waiting for an edge, and its rise passes both flops before the domain leaves reset.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +392,7 @@ Each reset input is asynchronous. It passes a two-flop synchroniser in its own d
 
 Records in the block when ``rst_n`` is asserted are lost. When ``rst_n`` ends, the main domain reloads its copies from the committed configuration values before it accepts any record, so a main reset alone keeps the block configured. After ``cfg_rst_n`` alone, ``CTRL`` reads 0 while ``STATUS`` bit 0 still shows the main-domain copy, and software must write the configuration again before relying on it.
 
-No port accepts a transfer while the logic behind it is in reset, and for at least the first two cycles of its clock after its reset input rises (the synchroniser). In that time ``rec_ready``, ``xlt_valid``, ``fill_req_valid`` and ``fill_rsp_ready`` are low for the main reset, and ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low for the configuration reset. A write to ``CTRL``, ``BASE_HI`` or ``DESC_COMMIT`` made while the main domain is in reset is answered once the main domain has left it. The descriptor table holds unknown contents until it is written.
+No port transfers from the first edge of its clock at which its reset input is low until at least the second edge after the input rises (the synchroniser), and nothing is taken inside the block in that time. In that time ``rec_ready``, ``xlt_valid``, ``fill_req_valid`` and ``fill_rsp_ready`` are low for the main reset, and ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low for the configuration reset. The fall is timed as an input that changes at an edge of its clock at the pins, so a reset input that falls at edge E is low at edge E+1, and every port of its domain is idle from E+1. A fall between two edges takes effect at the first or the second edge after it. The whole domain is cleared at that edge, whatever it held before, so a transfer offered before the fall is lost, and a valid that waited for its ready drops without a transfer. A write to ``CTRL``, ``BASE_HI`` or ``DESC_COMMIT`` made while the main domain is in reset is answered once the main domain has left it. The descriptor table holds unknown contents until it is written.
 
 The node-return stages are in neither reset. ``node_out`` equals ``node_in`` of two cycles earlier at every cycle, through both resets, so ``node_out`` is known two cycles after ``clk`` starts with ``node_in`` known.
 

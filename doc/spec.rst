@@ -165,11 +165,11 @@ The base is written as two words. Only the high-word write requests the load, an
 Resets
 ------
 
-Each reset input passes a two-flop synchroniser in its own domain and then clears its logic synchronously, because the ASAP7 scan flops have no asynchronous reset. ``scan_mode`` bypasses the synchronisers.
+Each reset input sets both flops of a two-flop synchroniser in its own domain asynchronously, and its release passes the two flops. The synchronised reset clears the logic synchronously, because the ASAP7 scan flops have no asynchronous reset, and it also masks every handshake output and accept of the domain combinationally, so no port transfers from the first edge at which the reset input is low. The four synchroniser flops are the kit's asynchronous set and reset flop, outside the scan chains. ``scan_mode`` bypasses the synchronisers.
 
 ``rst_n`` alone clears the pipeline, window, tracker, valid and replacement flops, counters and the main-domain configuration copies. When it ends the copies are reloaded from the committed configuration values before any record is accepted. The configuration registers and the descriptor table keep their contents. ``cfg_rst_n`` alone clears the configuration registers and the AXI4-Lite slave, drops any pending request to the main domain, and leaves the main domain translating with its copies. The node-return stages are in neither reset.
 
-The minimum length of ``rst_n`` is 8 ``clk`` cycles. Two cycles pass the synchroniser, one clears the logic, two let ``node_out`` become known with the clock running, and three more cover a pending four-phase handshake with ``cfg_clk``, whose edges come every second ``clk`` cycle. The minimum length of ``cfg_rst_n`` is 4 ``cfg_clk`` cycles, two for the synchroniser, one to clear the slave and one to drop a pending request that the main domain may be acknowledging.
+The minimum length of ``rst_n`` is 8 ``clk`` cycles. The logic is cleared at the first or second edge after the fall, two cycles let ``node_out`` become known with the clock running, three more cover a pending four-phase handshake with ``cfg_clk``, whose edges come every second ``clk`` cycle, and one is margin. The minimum length of ``cfg_rst_n`` is 4 ``cfg_clk`` cycles, two to clear the slave, one to drop a pending request that the main domain may be acknowledging, and one of margin.
 
 Node-return bus
 ---------------
@@ -220,7 +220,7 @@ The feed points for the static drop analysis are the M9 supply straps along thei
 Test
 ----
 
-Every flop is a scan flop. There are 16 chains, 15 on ``clk`` and one on ``cfg_clk``, so no chain crosses clocks, and no chain ends on a synchroniser's first stage. ``scan_mode`` bypasses the reset synchronisers and blocks macro writes during shift. No spare flops are inserted. The four flops of the reordering change join existing clock leaves and scan chains.
+Every flop but the four reset synchroniser flops is a scan flop. There are 16 chains, 15 on ``clk`` and one on ``cfg_clk``, so no chain crosses clocks. ``scan_mode`` bypasses the reset synchronisers and blocks macro writes during shift. No spare flops are inserted. The four flops of the reordering change join existing clock leaves and scan chains.
 
 Reordering revision
 -------------------

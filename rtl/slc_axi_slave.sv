@@ -55,9 +55,9 @@ module slc_axi_slave (
   logic [31:0] held_data;
   logic [3:0]  held_strobe;
 
-  assign address_accept = axi_awvalid & awready_q;
-  assign data_accept = axi_wvalid & wready_q;
-  assign read_accept = axi_arvalid & arready_q;
+  assign address_accept = axi_awvalid & axi_awready;
+  assign data_accept = axi_wvalid & axi_wready;
+  assign read_accept = axi_arvalid & axi_arready;
   assign write_complete = (state == IDLE || state == WRITE_COLLECT) && (address_accept || !awready_q) && (data_accept || !wready_q);
 
   // transaction sequence
@@ -150,7 +150,7 @@ module slc_axi_slave (
   assign write_address = address_accept ? axi_awaddr[11:2] : held_address;
   assign write_data = data_accept ? axi_wdata : held_data;
   assign write_strobe = data_accept ? axi_wstrb : held_strobe;
-  assign write_valid = write_complete || state == WRITE_PERFORM;
+  assign write_valid = !reset && (write_complete || state == WRITE_PERFORM);
   assign read_address = axi_araddr[11:2];
 
   // handshake outputs stay low for as long as the reset is asserted

@@ -51,6 +51,7 @@ module slc_miss_tracker (
   logic [7:0][39:0] entry_id;
   logic [7:0][47:4] entry_address;
 
+  logic        request_valid;
   logic        request_accept;
   logic [7:0]  request_candidates;
   logic [2:0]  request_next;
@@ -149,12 +150,13 @@ module slc_miss_tracker (
   end
 
   // fill request register, held stable until accepted
+  assign fill_req_valid = request_valid & ~reset;
   assign request_accept = fill_req_valid & fill_req_ready;
   assign event_fill = request_accept;
 
   always_comb begin
     for (int t = 0; t < 8; t++)
-      request_candidates[t] = (entry_state[t] == REQUEST) & ~(fill_req_valid & (fill_req_tag == 3'(t)));
+      request_candidates[t] = (entry_state[t] == REQUEST) & ~(request_valid & (fill_req_tag == 3'(t)));
   end
 
   always_comb begin
@@ -167,13 +169,13 @@ module slc_miss_tracker (
 
   always_ff @(posedge clk) begin
     if (reset)
-      fill_req_valid <= 1'b0;
-    else if (~fill_req_valid | request_accept)
-      fill_req_valid <= |request_candidates;
+      request_valid <= 1'b0;
+    else if (~request_valid | request_accept)
+      request_valid <= |request_candidates;
   end
 
   always_ff @(posedge clk) begin
-    if ((~fill_req_valid | request_accept) & |request_candidates) begin
+    if ((~request_valid | request_accept) & |request_candidates) begin
       fill_req_tag <= request_next;
       fill_req_addr <= entry_address[request_next];
     end

@@ -16,9 +16,9 @@ module slc_output (
   logic [2:0]        insert;
 
   // output register and two skid slots, slot 0 drives the port
-  assign xlt_valid = slot_valid[0];
+  assign xlt_valid = slot_valid[0] & ~reset;
   assign xlt_data = slot_data[0];
-  assign pop = slot_valid[0] & xlt_ready;
+  assign pop = xlt_valid & xlt_ready;
 
   // stage d may issue only while the slots can take every record in flight
   assign space_available = ~slot_valid[1] | (~slot_valid[2] & ~d_valid);

@@ -8,9 +8,15 @@ module slc_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk) begin
-    stage1 <= !reset_n;
-    stage2 <= stage1;
+  // asserted at once from the pin, released through both stages
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage1 <= 1'b1;
+      stage2 <= 1'b1;
+    end else begin
+      stage1 <= 1'b0;
+      stage2 <= stage1;
+    end
   end
 
   // scan mode takes the pin straight through so the tester sets reset in one cycle

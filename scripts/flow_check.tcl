@@ -613,8 +613,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend chain_faults "chain $chain ends at '$ended' after $length flops"
   } elseif {[dict keys $clocks] ne [list $expected_clock]} {
     lappend chain_faults "chain $chain clocked by [dict keys $clocks]"
-  } elseif {[string match *reset_sync*stage1* [$last getName]]} {
-    lappend chain_faults "chain $chain ends on [$last getName]"
   }
 }
 result scan_chains [expr {![llength $chain_faults] && $chained == $scan_flops}] \

@@ -71,7 +71,6 @@ proc launching_flop {net} {
 # flops by clock, leaf and gate, spare flops left off the chains
 set flops(clk) {}
 set flops(cfg_clk) {}
-set first_stage {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
@@ -88,9 +87,6 @@ foreach inst [$block getInsts] {
   set clock_of_leaf($leaf) $clock
   lassign [$inst getLocation] x y
   set position($inst) [list $x $y]
-  if {[lindex [net_origin [[$inst findITerm D] getNet]] 0] in {rst_n cfg_rst_n}} {
-    lappend first_stage $inst
-  }
 }
 
 # clock arrival of every flop at the hold corner
@@ -254,21 +250,11 @@ for {set chain 0} {$chain <= $main_chains} {incr chain} {
   }
 }
 
-# A chain never ends on a synchroniser's first stage, since scan_out would then sample it directly.
 for {set chain 0} {$chain <= $main_chains} {incr chain} {
   set members [lindex $chains $chain]
   if {[llength $members] < 2} {
     error "chain $chain has [llength $members] flops"
   }
-  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-    if {[lindex $members $index] ni $first_stage} {
-      break
-    }
-  }
-  if {$index < 0} {
-    error "chain $chain holds only synchroniser first stages"
-  }
-  lset chains $chain [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 }
 
 # Each SI goes to the QN net of its predecessor, the head to the net of the scan_in buffer and the scan_out

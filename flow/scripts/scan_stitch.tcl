@@ -35,10 +35,9 @@ proc source_port {net} {
   return $port
 }
 
-# flops by clock, with each synchroniser's first stage marked
+# flops by clock
 set flops(clk) {}
 set flops(cfg_clk) {}
-set first_stage {}
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -52,9 +51,6 @@ foreach inst [$block getInsts] {
   set column [expr {int(($x - [$core xMin]) / [ord::microns_to_dbu $column_width])}]
   set key [expr {$column % 2 ? -$y : $y}]
   lappend flops($clock) [list $column $key $inst]
-  if {[source_port [[$inst findITerm D] getNet]] in {rst_n cfg_rst_n}} {
-    lappend first_stage $inst
-  }
 }
 
 proc serpentine {entries} {
@@ -71,15 +67,11 @@ for {set chain 0} {$chain < $main_chains} {incr chain} {
 }
 lappend chains $main_chains cfg_clk [serpentine $flops(cfg_clk)]
 
-# A chain never ends on a synchroniser's first stage, since scan_out would then sample it directly.
 set report [open $reports/scan_chains.txt w]
 puts $report [format "%-6s %-8s %7s  %s" chain clock flops "last flop"]
 foreach {chain clock members} $chains {
   if {[llength $members] < 2} {
     error "chain $chain on $clock has [llength $members] flops"
-  }
-  if {[lindex $members end] in $first_stage} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
   }
 
   set scan_input [$block findBTerm scan_in[$chain]]

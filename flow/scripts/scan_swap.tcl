@@ -23,15 +23,26 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# a flop left without a scan twin breaks full scan
+# A flop left without a scan twin breaks full scan. The reset synchroniser stages keep their asynchronous set
+# and stay off the chains, because the kit has no scan flop with an asynchronous pin and scan_mode bypasses them.
 set plain {}
+set synchroniser_stages 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
-    lappend plain "[$inst getName] ([$master getName])"
+  set master_name [$master getName]
+  if {![$master isSequential] || [$master isBlock] || [string match SDFH* $master_name] || [string match ICG* $master_name]} {
+    continue
   }
+  if {[string match DFFASR* $master_name] && [string match *reset_sync.stage* [$inst getName]]} {
+    incr synchroniser_stages
+    continue
+  }
+  lappend plain "[$inst getName] ($master_name)"
 }
 if {[llength $plain]} {
   error "flops without scan: [join [lrange $plain 0 9] {, }]"
 }
-puts "scan swap: $swapped flops"
+if {$synchroniser_stages != 4} {
+  error "$synchroniser_stages reset synchroniser stages, not 4"
+}
+puts "scan swap: $swapped flops, $synchroniser_stages synchroniser stages left unscanned"

@@ -35,6 +35,8 @@ set dont_use {}
 foreach pattern $synth_dont_use { lappend dont_use -dont_use $pattern }
 set seq_lib [lsearch -inline $lib_files(ss,L) *SEQ*]
 dfflibmap -liberty $seq_lib {*}$dont_use
+yosys select -assert-count $synth_async_flops t:DFFASR*
+yosys select -assert-count $synth_async_flops t:DFFASR* n:*reset_sync.stage* %i
 opt
 setundef -zero
 set liberty_args {}

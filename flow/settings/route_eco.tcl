@@ -5,7 +5,8 @@ set route_hold_margin 10
 # With no setup margin, one HB4 went on the xlt_ready load tree for a 10 ps hold fix and took 570 endpoints
 # to -62.5 ps at SS (runs/route-05). An HB4 adds about 100 ps at SS.
 set route_hold_setup_margin 100
-set reset_hold_pins {u_main_reset_sync.stage1_reg/D u_cfg_reset_sync.stage1_reg/D}
+# the reset inputs reach only the synchronisers' set pins, whose removal is not checked, so none needs delay cells
+set reset_hold_pins {}
 set reset_hold_margin 10
 set reset_delay_cell HB4xp67_ASAP7_75t_L
 set reset_delay_max 8
