@@ -157,7 +157,7 @@ Placement
 
 Placement runs at the slow corner with the 5% derates of the constraints. Global placement is timing driven at a target density of 0.60. The chains are then stitched by location by ``scan_stitch.tcl``: the flops of each clock are ordered in a serpentine over columns of 10 um, and the ``clk`` order is cut into 15 chains of equal length, while chain 15 holds every ``cfg_clk`` flop. ``scan_out[k]``, tied low in the RTL, is driven from the last flop of chain k. Tie cells are then spread, every port gets a buffer, and ``repair_design`` follows. Setup is repaired on the legal placement, after ``detailed_placement``, and the wires are estimated afresh before each repair and before the report, because the placer leaves the estimates of its last iteration behind (runs/place-04).
 
-The flow reads ``constraints/func.sdc`` with ``::flow_scan_free`` set, which leaves ``scan_en`` and ``scan_mode`` free, so that shift paths also get hold repair once the clock tree is built. After the tree the same file is read again with ``::clock_tree_built`` set, and port budgets then count from the mean clock arrival. The reset inputs are timed in that file as in both modes at once. Their late edge is launched from a virtual clock of the same period without latency (``rst_n_async``, ``cfg_rst_n_async``), so the path into the first synchroniser stage is bounded by the 555 ps of its max-delay constraint as in functional mode, and their early edge from the mean arrival of their clock, as the tester drives them in shift mode. Both edges were first given on the real clock, with ``-add_delay``, and the late one then took the early one's reference pin, so the flow read 416 ps of clock latency against the max-delay bound and reported -87.85 ps on these two paths (runs/route-06), which sign-off, one mode at a time, does not see. With the virtual clocks the flow's worst setup and hold on the signed-off layout of release 1.1 read +15.79 ps and +8.93 ps, sign-off's +15.8 and +9.3 ps (runs/hold-02).
+The flow reads ``constraints/func.sdc`` with ``::flow_scan_free`` set, which leaves ``scan_en`` and ``scan_mode`` free, so that shift paths also get hold repair once the clock tree is built. After the tree the same file is read again with ``::clock_tree_built`` set, and port budgets then count from the mean clock arrival. The reset inputs are timed in that file as in both modes at once, and their assertion through the synchroniser stages' set arcs is timed in one cycle of their clock, with the arcs enabled in the timer. Their late edge is launched from a virtual clock of the same period without latency (``rst_n_async``, ``cfg_rst_n_async``), so the paths into the synchroniser stages' set pins are bounded by the 555 ps of their max-delay constraint as in functional mode, and their early edge from the mean arrival of their clock, as the tester drives them in shift mode. Both edges were first given on the real clock, with ``-add_delay``, and the late one then took the early one's reference pin, so the flow read 416 ps of clock latency against the max-delay bound and reported -87.85 ps on these two paths (runs/route-06), which sign-off, one mode at a time, does not see. With the virtual clocks the flow's worst setup and hold on the signed-off layout of release 1.1 read +15.79 ps and +8.93 ps, sign-off's +15.8 and +9.3 ps (runs/hold-02).
 
 Spare cells
 -----------
@@ -272,7 +272,7 @@ Setup is then repaired with the slow corner alone, and hold in a session of its 
 Routing
 -------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity adjustments of 0.5 on M2, 0.3 on M3 and M4 and 0.2 above. Setup is not repaired at this stage, because setup repair made no progress with every move routed again (runs/route-01). Hold is repaired on the global-route parasitics, incrementally routed, so that few misses reach the routed database. Delay cells (``HB4xp67``) first go in front of the first synchroniser stage of each reset until its shift-mode hold has 10 ps of margin, because hold repair does not buffer those port paths. The rest is repaired to a margin of 14 ps, the hold ECO's 10 ps plus 4 ps for the spread between the global-route estimate and the extracted wires, and a delay cell is taken only where setup keeps 100 ps, about an HB4's delay at SS, because with no setup margin hold repair put one on the ``xlt_ready`` load tree where setup had less than the cell's delay (runs/route-05). On the databases of runs/route-06, hold at FF fell from the global-route estimate to the extracted wires by 4.9 ps at the first percentile of endpoints (median 0.4 ps), and a 14 ps margin would have left 4 endpoints short of 10 ps once extracted (runs/hold-02). The guides are then written for the detailed router, which runs on the same layers. Its log gives the markers of each iteration by type and layer, and the router writes a DRC report after every iteration (``-drc_report_iter_step 1``, as ``route_drc.rpt-<n>.rpt``), which ``scripts/drc_markers.py`` summarises by type, layer and 25 um bin, with the share that stands where a marker of the iteration before stood. In route-08 the markers after iterations 1 and 2 stood over the whole logic area, roughly in proportion to its cell density, and moved from one iteration to the next; the six that outlived iteration 3 (three iterations, then a stubborn-tiles iteration of about six minutes) each touched or stood within 40 nm of the M3 pad (100 x 28 nm) of a supply via stack from the rails up to the M5 straps (runs/route-08). No change has been made at either cause.
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity adjustments of 0.5 on M2, 0.3 on M3 and M4 and 0.2 above. Setup is not repaired at this stage, because setup repair made no progress with every move routed again (runs/route-01). Hold is repaired on the global-route parasitics, incrementally routed, so that few misses reach the routed database. The reset inputs reach only the synchroniser stages' set pins, whose removal is not checked, so ``reset_hold_pins`` is empty and no delay cell goes in front of them. The rest is repaired to a margin of 14 ps, the hold ECO's 10 ps plus 4 ps for the spread between the global-route estimate and the extracted wires, and a delay cell is taken only where setup keeps 100 ps, about an HB4's delay at SS, because with no setup margin hold repair put one on the ``xlt_ready`` load tree where setup had less than the cell's delay (runs/route-05). On the databases of runs/route-06, hold at FF fell from the global-route estimate to the extracted wires by 4.9 ps at the first percentile of endpoints (median 0.4 ps), and a 14 ps margin would have left 4 endpoints short of 10 ps once extracted (runs/hold-02). The guides are then written for the detailed router, which runs on the same layers. Its log gives the markers of each iteration by type and layer, and the router writes a DRC report after every iteration (``-drc_report_iter_step 1``, as ``route_drc.rpt-<n>.rpt``), which ``scripts/drc_markers.py`` summarises by type, layer and 25 um bin, with the share that stands where a marker of the iteration before stood. In route-08 the markers after iterations 1 and 2 stood over the whole logic area, roughly in proportion to its cell density, and moved from one iteration to the next; the six that outlived iteration 3 (three iterations, then a stubborn-tiles iteration of about six minutes) each touched or stood within 40 nm of the M3 pad (100 x 28 nm) of a supply via stack from the rails up to the M5 straps (runs/route-08). No change has been made at either cause.
 
 The post-route stage (``route_repair.tcl``) places the fillers, writes the database, then extracts the routed wires and reports timing for both corners. The database is written first because extraction drops the router's patch metal from the database in memory, which left thousands of opens and shorts in runs/signoff-03. The hold ECO (``route_eco.tcl``) starts from that database in a new session and reads the extracted parasitics for both corners. Before any repair it matches ``cfg_clk`` to ``clk`` again on the extracted wires (``clock_rematch.tcl``), because the tree stage matches the two on the placement estimate, and once extracted ``cfg_clk`` reached its registers 22.3 ps after ``clk`` at SS against the specification's 20 ps (runs/route-05). The ``BUFx4`` delay buffers at the ``cfg_clk`` port are swapped to their SLVT twins one at a time, from the port inwards, until the mean arrivals at SS lie within 10 ps, half the tolerance. A swap keeps footprint and pins, so the wires and their parasitics stay valid, and the hold repair that follows sees the new arrival. The stage then repairs the hold misses left on the extracted wires with a 10 ps margin, in the same way as at global route, and legalises only the new cells, the others being locked.
 
@@ -364,7 +364,7 @@ Floorplan and scan check
    * - ``window_density``
      - cell area over row area between the bank rows and the descriptor pairs below 65%
    * - ``scan_chains``
-     - 16 chains from ``scan_in[k]`` to ``scan_out[k]``, one clock each (``clk`` for 0 to 14, ``cfg_clk`` for 15), covering every scan flop but the spares, none ending on a synchroniser's first stage
+     - 16 chains from ``scan_in[k]`` to ``scan_out[k]``, one clock each (``clk`` for 0 to 14, ``cfg_clk`` for 15), covering every scan flop but the spares
    * - ``spares``
      - the counts of the settings in every cluster, every spare placed, tied and dont_touch (a spare flop once it is on a leaf, and on the ``clk`` port net before), outputs open, and a spare gate of each kind within 20 um of every logic cell; prints the count and worst distance of each kind and the spares in each region
    * - ``routing_layers``
