@@ -64,7 +64,7 @@ The bus passes the block with a fixed latency of two ``clk`` cycles and is never
 Power
 -----
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, twelve of each, 1.6 um wide at a pitch of 21.6 um, running the full height of the block. They are the feed points: the block's static drop is judged with every strap fed along its length, and the parent grid must continue its M9 mesh over the block on those straps. The block's share of the 2% static drop, measured from M9 down on the signed-off base at the workload's power (97.3 mW at TT), is 1.13% on ``VDD`` and 1.18% on ``VSS`` (runs/route-08). The parent's own drop down to M9 comes on top and must stay within the rest.
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, twelve of each, 1.6 um wide at a pitch of 21.6 um, running the full height of the block. They are the feed points: the block's static drop is judged with every strap fed along its length, and the parent grid must continue its M9 mesh over the block on those straps. The specification's static drop limit of 2% per rail is shared between the block and the parent, since their drops add. The parent's own drop from its bumps down to the M9 straps over the block must stay within 0.5% of the rail on each net. On the signed-off base at the workload's power (97.3 mW at TT), the block's drop from M9 down is 1.13% on ``VDD`` and 1.18% on ``VSS``.
 
 Configuration
 -------------

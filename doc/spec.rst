@@ -213,9 +213,11 @@ Clocks and power
 
 ``clk`` enters at the middle of the west edge and a trunk carries it to the centre of the die. The macro clock pins are moved onto the register tree after the tree is built. ``cfg_clk`` gets its own tree, whose root is delayed to match the mean insertion of ``clk`` within 20 ps. Clock gates are ICG cells behind the ``slc_clock_gate`` wrapper, with ``scan_en`` on the test enable, for the window entries, tracker entries, replacement-state groups and configuration registers.
 
-The grid has M1 rails, M5 and M6 straps, wide M7 straps outside the node-return band and minimum-width M7 straps on the band tracks that the bus leaves free, and an M8 and M9 mesh whose M9 straps are the supply pins. Power is estimated at 31.2 mW in the macros plus about 25 mW of logic, so 2% of the rail is the static drop limit.
+The grid has M1 rails, M5 and M6 straps, wide M7 straps outside the node-return band and minimum-width M7 straps on the band tracks that the bus leaves free, and an M8 and M9 mesh whose M9 straps are the supply pins. Power is estimated at 31.2 mW in the macros plus about 25 mW of logic.
 
-The feed points for the static drop analysis are the M9 supply straps along their whole length. The block is placed flat in the ray-tracing unit, whose own M9 mesh continues over the block at the same 21.6 um pitch, so each strap of the block is a strap of the parent grid and is held at the parent's voltage along its length. The 2% limit is the block's own share, measured from the M9 straps down to the cell and macro pins, and the parent's drop from its bumps to M9 adds to it. The sign-off configuration therefore names no separate sources and feeds each net over its block pins.
+The feed points for the static drop analysis are the M9 supply straps along their whole length. The block is placed flat in the ray-tracing unit, whose own M9 mesh continues over the block at the same 21.6 um pitch, so each strap of the block is a strap of the parent grid and is held at the parent's voltage along its length. The sign-off configuration therefore names no separate sources and feeds each net over its block pins.
+
+The specification's static drop limit of 2% per rail covers the whole path from the parent's bumps to the cell and macro pins, because the parent's drop down to M9 adds to the block's drop from the M9 straps down. The block's share is 1.5% of the rail on each net, and the parent keeps the rest. Each level's sign-off configuration holds the block's drop to that share (``ir_drop_pct`` at most 1.5).
 
 Test
 ----

@@ -55,7 +55,7 @@ The layouts of both revisions and every figure below come from the `make signoff
 | Setup at SS, 5% OCV, 35 ps | met | +14.9 ps (TT +160.9, FF +215.4); shift +5.90 ns | +14.7 ps (TT +160.6, FF +215.2); shift +5.90 ns | route-08 |
 | Hold, 8 ps | met in both modes | +11.3 ps at FF, +17.6 at TT, +26.3 at SS, in `func` and `shift` | +11.3 ps at FF, +17.6 at TT, +25.3 at SS, in `func` and `shift` | same |
 | Slew, capacitance | 320 ps | met (clock slew 41.8 ps, limit 60) | met (clock slew 41.8 ps, limit 60) | same |
-| Static IR drop | 2% per rail | VDD 1.13%, VSS 1.18% | VDD 1.13%, VSS 1.18% | same |
+| Static IR drop | 2% per rail, of which 1.5% is the block's | VDD 1.13%, VSS 1.18% | VDD 1.13%, VSS 1.18% | same |
 | Power | estimated at 31.2 mW in the macros and about 25 mW of logic | 97.3 mW at TT on the workload, most of it in the macros: the sign-off adds the specification's 1.4 and 2.2 mW a macro to the SRAM model's own power (about 2.6 mW each), so macro power is counted about twice and the IR figures are pessimistic | 97.4 mW, counted the same way | same |
 | Signal routing | M1 to M7 | 0 violations, routing check, deck and LVS pass | 0 violations, routing check, deck and LVS pass | same |
 | Clock skew and insertion | `cfg_clk` within 20 ps of `clk` | `clk` 387.6 ps mean at SS (spread 52.5 ps), `cfg_clk` 395.2 ps: 7.5 ps apart (1.7 ps the other way at FF) | `clk` 387.8 ps mean at SS (spread 52.7 ps), `cfg_clk` 395.2 ps: 7.4 ps apart (1.8 ps the other way at FF) | clock check |
