@@ -272,7 +272,7 @@ ci:
 	$(MAKE) xcheck route-pass-test drc-markers-test
 	$(MAKE) metal-src
 	signoff run signoff/mrigal_slc_metal_eco.toml --only design,bench --out build/signoff/ci_mrigal_slc_metal_eco
-	$(MAKE) place flow-check early base-digest-test
+	$(MAKE) place flow-check early base-digest-test macro-supply-test
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -282,3 +282,4 @@ include flow/views.mk
 include flow/eco.mk
 include flow/metal.mk
 include flow/digest.mk
+include flow/freeze.mk

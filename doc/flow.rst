@@ -300,6 +300,8 @@ On the base of release 1.2 the write side joins the write error (``_01814_``, an
 
 ``flow/scripts/metal_eco.tcl`` then works on the base's final database with its fill in place. Each flop's gates come from the unused spares of the clusters nearest to the cell that takes the join, the nearest cluster first (``metal_eco_cluster_choice`` skips clusters). The spare's inputs are cut from their tie nets and connected, an input tied high in the plan goes to the cluster's tie-high net with the fewest loads, and the output drives a new net named after the gate. Dont_touch is lifted from the spare and the tie net only while they are connected. Every net that gained or lost a pin loses its wires, the global route is updated incrementally, and the passes of the hold ECO route those nets, without placing fill. No cell is added, moved, removed or resized, and no repair runs, so setup and hold rest on the choice of join points and spares. The final stage and the GDS follow as for the other levels. ``make metal-count`` runs the ECO count against the base with a limit of 0 changed cells.
 
+The sign-off command's frozen check of both revisions keeps the ports, pins, outline and clock tree and the M8, V8 and M9 layers of the base. ``make eco-macro-supply-check`` and ``make metal-macro-supply-check`` (``scripts/macro_supply_check.tcl``) compare the macros and the whole supply grid of each revision with the base's final database: every macro by name, master, location and orientation, and every special wire shape and via of each supply net (signal type ``POWER`` or ``GROUND``) on every layer, by net, wire type, layer or via, rectangle and shape type. The check fails on any difference and lists the first ten lines that differ on each side. It also fails when a database cannot be read or holds no macro or no supply wiring. Each revision's sign-off runs it (``make eco-signoff``, ``make metal-signoff``). ``make macro-supply-test`` (in CI, 47 s) shows it passing on an unchanged copy of the placed database and failing on copies with a macro moved by one site or flipped, a supply via removed, an M5 strap shortened by 1 um, an M1 rail moved by one database unit, no macro or no supply wiring, and on a missing or unreadable database. On the placed database it reads 20 macros and 70,837 supply shapes and vias in 3.9 s (4.7 s with the start of the tool, 0.56 GB).
+
 ``make signoff`` starts the restructuring proof in the background, since it reads only the RTL, and builds the base to GDS. It then starts the layouts of the two revisions in the background, the reordering revision's (``make eco-synth eco-gds``) and after it the metal fix's (``make metal-synth metal-gds``), so that no two detailed routes run at once, while the base goes through the sign-off command and the project's checks, among them the ECO count of its hold ECO (``make route-eco-count``) and the digest of its base layers (``make base-digest-check``). It waits for the proof, whose last lines it prints from ``build/proof.log``, and for the layouts (log ``build/revisions_layout.log``), and then signs off the two revisions side by side (``make eco-signoff``, ``make metal-signoff``). Within each, the sign-off command runs in the background beside the level's own checks, which read only the layout. The background sub-makes run with ``make -o`` on the base's final database, GDS, netlist and SPEF, and every sub-make of the revisions names them again, because make passes no ``-o`` down, so that no two makes check the base's stages at once. The command fails if any of its parts fails; a part that fails does not stop the others, except the base's flow, on which every later part rests. Every stage writes its wall time and peak memory beside its log (``logs/<stage>.time``), and each sign-off run beside its own log under ``build/``. ``make release`` then runs the sign-off command with ``--release`` on the three levels side by side, each with its own folder under ``build/release/`` so that the sign-off runs' logs stay.
 
 Along the longest chain of a clean checkout, release 1.2 took 5 hours 21 minutes on a 15-core machine (runs/route-08): the base to GDS 2 hours 58 minutes (synthesis 2 minutes, placement 6, the tree stages 15, global route with its hold repair 7, the first detailed route 90 with pin access, the hold ECO 52, of which 48 in its route pass), the revision's layout 63 minutes beside the base's sign-off and checks (53 minutes), then the revision's sign-off 66 minutes and its checks and views 15. The two route passes of the ECO stages, 48 and 50 minutes for changes of 2 and 150 cells, are mostly the 184 clock nets with the non-default rule that each pass removes and routes again. Release 1.1 took 4 hours 57 minutes on the same kind of machine and about 7 hours 40 minutes on the slower machine of route-06 (runs/route-06, runs/eco-04).

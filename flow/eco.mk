@@ -108,6 +108,7 @@ eco-signoff: $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds eco-src
 	$(TIMED)build/signoff_mrigal_slc_eco.time signoff run signoff/mrigal_slc_eco.toml --record > build/signoff_mrigal_slc_eco.log 2>&1 & run=$$!; \
 	status=0; \
 	$(MAKE) $(KEEP_BASE) eco-count eco-scan-check eco-clock-check eco-xcheck || status=1; \
+	$(MAKE) $(KEEP_BASE) eco-macro-supply-check || status=1; \
 	$(MAKE) $(KEEP_BASE) flow-check vt-check CHECK_INPUT=$(ECO_DIR)/6_final.odb CHECK_PREREPAIR=$(FLOW_REPORTS)/place_prerepair_area.txt || status=1; \
 	$(MAKE) $(KEEP_BASE) eco-views || status=1; \
 	wait $$run || status=1; cat build/signoff_mrigal_slc_eco.log; \

@@ -15,6 +15,7 @@ Release 1.2 is commit 9d6dc29, and it is the signed-off release: both revisions 
 Release 1.3 is in progress on main and is not signed off. It adds a third level, `mrigal_slc_metal_eco`: the access-error fix (a write to a read-only register and a read of `DESC_COMMIT` answer SLVERR), made in the metal layers alone with spare gates of release 1.2's base. It also changes how the ECO stages route. On main now, with what its trials gave (runs/eco-05, runs/metal-01):
 
 - Base layers held: `make base-digest-check` compares the base's sorted instance list (name, cell, place, orientation) with the digest of release 1.2's base (`flow/base_layers.sha256`, 133,027 instances). The base rebuilt on main passes it, and `make base-digest-test` (in CI) shows it failing on a cell moved, flipped, resized or removed.
+- Macros and supply held: `make eco-macro-supply-check` and `make metal-macro-supply-check` compare each revision's macros (name, master, place, orientation) and every shape and via of its supply nets on every layer with the base's final database, in the revisions' sign-off. `make macro-supply-test` (in CI) shows the check failing on a macro moved or flipped, a supply via removed, a strap or rail changed, and a missing database. It has not yet run on the revisions' layouts.
 - ECO routes: a pass lifts the non-default rule of every kept net for the route and puts it back after it, so the 184 clock nets of the tree are no longer judged by the rule's spacing and removed. The base's hold ECO now routes its two delay cells clean in one pass (16.7 minutes for the stage, against 52.4) with no clock net and no other net routed again, and the base's final timing (+14.86 ps setup, +11.08 ps hold) and digest are unchanged; the revision's change routed clean in four iterations (1,413, 123, 71, 0) in 32 minutes, with 274 nets of the change, 45 others and 3 clock nets routed again (the leaf that gains the new flops and two gated leaves). The ECO count (`make route-eco-count`, `make eco-count`, `make metal-count`) compares each wire's shapes and reports the nets routed again as clock, the change's own and other, and fails on a clock net routed again unless it only gained the clock pins of new flops: it fails on release 1.2's hold ECO (136 clock nets) and on that revision trial (2). Holding the kept nets as fixed special wiring was tried first and kept as a mode; the router does not judge corner spacing against such wiring, so a check in a session of its own then follows each pass (runs/eco-05).
 - The metal fix: patches in `eco/metal/` with the directed test `access_errors` (bench, mutants 30 of 30 and 20 of 20, coverage pass), the mapping onto spare kinds proved against the patched synthesis with z3 (`scripts/metal_eco_plan.py`), the layout stage `flow/scripts/metal_eco.tcl`, the level's sign-off configuration and views. In its trial six spares of cluster 1 carried the fix with no cell changed, and the sign-off command passed equivalence, the frozen base layers, slack (setup +14.9 ps at SS, hold +11.2 ps at FF), LVS, DRC, IR drop and every other check it ran except routing, where four corner-spacing markers were left by the held pass mode of that trial. Laid out again with the rules lifted, the fix routed clean in one pass (28.4 minutes for the stage) with no cell changed, no clock net and 3 other nets routed again, and the sign-off command's routing check passed on it; the other checks have not run on that layout.
 - The chain: the revision's layout and then the fix's run beside the base's sign-off, one detailed route at a time, and the two revisions' sign-offs and checks then run side by side. Every stage writes its time and peak memory beside its log.
@@ -76,7 +77,7 @@ The project needs the installed `signoff` command, which is its sign-off, with Y
 
     make ci
 
-This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), the test of the route-pass outcome on recorded cases (`make route-pass-test`), the test of the router's marker summary on two recorded reports, one with an unparsed line (`make drc-markers-test`), the metal fix's bench on its patched RTL (`make metal-src`, then `signoff run signoff/mrigal_slc_metal_eco.toml --only design,bench`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`), `signoff run --early` on the placed database and the test of the base-layer digest check on it (`make base-digest-test`). It passed in 19 minutes in CI at commit 2af7ac0; the commits of release 1.3 add the metal fix's bench and the digest test to it. `make signoff` starts the restructuring proof in the background, builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state, the hold ECO's count and the base-layer digest) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision and then the metal fix in the background from the base's routed database (`make eco-synth eco-gds`, `make metal-synth metal-gds`), which it then signs off side by side with `make eco-signoff` and `make metal-signoff` (sign-off, ECO count, scan shift, clock and four-state checks, flow and Vt checks, views, and for the fix the digest check). `make release` runs the sign-off command with `--release` on the three levels side by side. Release 1.2's clean `make signoff` took 5 hours 21 minutes on this 15-core machine (runs/route-08); release 1.3's has not run yet. Every detailed route runs at `ROUTE_THREADS` (14), the count of the release, since the router repeats exactly only at a fixed count; the other stages run at `NUM_THREADS` (10). `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, the Vt stage, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
+This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,coverage`, the four-state simulation (`make xcheck`), the test of the route-pass outcome on recorded cases (`make route-pass-test`), the test of the router's marker summary on two recorded reports, one with an unparsed line (`make drc-markers-test`), the metal fix's bench on its patched RTL (`make metal-src`, then `signoff run signoff/mrigal_slc_metal_eco.toml --only design,bench`), then the flow through placement (`make place`), the floorplan and scan target check (`make flow-check`), `signoff run --early` on the placed database, the test of the base-layer digest check on it (`make base-digest-test`) and the test of the macro and supply freeze check (`make macro-supply-test`). It passed in 19 minutes in CI at commit 2af7ac0; the commits of release 1.3 add the metal fix's bench and the digest test to it. `make signoff` starts the restructuring proof in the background, builds the base to GDS, runs the whole sign-off, the project's own checks (flow, Vt, clock, scan shift, four-state, the hold ECO's count and the base-layer digest) and the hand-off views with their port check (`make views views-check`), and meanwhile lays out the reordering revision and then the metal fix in the background from the base's routed database (`make eco-synth eco-gds`, `make metal-synth metal-gds`), which it then signs off side by side with `make eco-signoff` and `make metal-signoff` (sign-off, ECO count, scan shift, clock and four-state checks, flow and Vt checks, views, the macro and supply freeze check, and for the fix the digest check). `make release` runs the sign-off command with `--release` on the three levels side by side. Release 1.2's clean `make signoff` took 5 hours 21 minutes on this 15-core machine (runs/route-08); release 1.3's has not run yet. Every detailed route runs at `ROUTE_THREADS` (14), the count of the release, since the router repeats exactly only at a fixed count; the other stages run at `NUM_THREADS` (10). `make eco` builds the revision alone (synthesis of the patched RTL, the layout ECO, the Vt stage, GDS, cell count and scan shift); `make eco-src` writes the patched RTL and testbench that `design_eco.json` names. `make model` runs the two Murphi models and `make model-faults` their broken variants, outside CI; `make proof` runs the restructuring proof against the reference, commit bff53e8. `make ir-estimate` gives the static drop of the placed design (or any database named as `CHECK_INPUT`) in a few minutes, before routing.
 
 ## Layout of the repository
 
@@ -87,7 +88,7 @@ This runs `signoff run signoff/mrigal_slc.toml --only lock,design,bench,mutants,
 | tb/ | testbench and reference model |
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD stage scripts and their settings |
-| scripts/ | floorplan, Vt and clock checks, static drop estimate and map, scan shift and four-state simulations, restructuring proof, hand-off view check, ECO synthesis, patching and cell count, and the summary of the router's per-iteration DRC reports (`drc_markers.py`) |
+| scripts/ | floorplan, Vt and clock checks, static drop estimate and map, scan shift and four-state simulations, restructuring proof, hand-off view check, ECO synthesis, patching and cell count, the macro and supply freeze check, and the summary of the router's per-iteration DRC reports (`drc_markers.py`) |
 | eco/ | patches of the reordering revision, applied to a copy; eco/metal/ those of the metal fix and its mapping onto spare kinds |
 | models/ | Murphi models of the miss protocol |
 | signoff/ | sign-off configuration, locked limits and the pending list |
