@@ -3,6 +3,13 @@ create_clock -name clk -period 1111 -waveform {0 555.5} [get_ports clk]
 create_clock -name cfg_clk -period 2222 -waveform {0 1111} [get_ports cfg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# cfg_clk is divided from clk outside the block and may reach its pin up to 50 ps before or after clk. Paths
+# between the two clocks take that phase error on top of the common uncertainty, in both directions.
+set phase_error 50
+set_clock_uncertainty -from clk -to cfg_clk -setup [expr {35 + $phase_error}]
+set_clock_uncertainty -from clk -to cfg_clk -hold [expr {8 + $phase_error}]
+set_clock_uncertainty -from cfg_clk -to clk -setup [expr {35 + $phase_error}]
+set_clock_uncertainty -from cfg_clk -to clk -hold [expr {8 + $phase_error}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
