@@ -24,7 +24,7 @@ The two revisions are alternatives built on the same base. Their ports, pin posi
 Clocks
 ------
 
-``clk`` runs at up to 900 MHz (1.111 ns). ``cfg_clk`` must be ``clk`` divided by two, with its rising edges aligned with every other rising edge of ``clk``, and it must reach the block's ``cfg_clk`` pin in phase with ``clk`` at its pin. The two clocks are timed together. No asynchronous clock crosses the block boundary.
+``clk`` runs at up to 900 MHz (1.111 ns). ``cfg_clk`` must be ``clk`` divided by two, with its rising edges aligned with every other rising edge of ``clk``, and each of its edges must reach the block's ``cfg_clk`` pin within 50 ps of the matching edge of ``clk`` at its pin, before or after it, at every corner. The two clocks are timed together. No asynchronous clock crosses the block boundary.
 
 The port budgets count from the clock arrival at a reference register, one whose arrival is the mean of its clock's registers. The views name it and give its early and late arrival for each corner (``mrigal_slc_arrival.txt``), which the parent must add to the budgets when it times the boundary. On the signed-off base of release 1.2 (runs/route-08, the project's clock check on the final database) the mean register arrival is:
 

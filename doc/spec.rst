@@ -213,6 +213,8 @@ Clocks and power
 
 ``clk`` enters at the middle of the west edge and a trunk carries it to the centre of the die. The macro clock pins are moved onto the register tree after the tree is built. ``cfg_clk`` gets its own tree, whose root is delayed to match the mean insertion of ``clk`` within 20 ps. Clock gates are ICG cells behind the ``slc_clock_gate`` wrapper, with ``scan_en`` on the test enable, for the window entries, tracker entries, replacement-state groups and configuration registers.
 
+``cfg_clk`` is divided from ``clk`` outside the block, so it reaches its pin with a phase error against ``clk``. The divider's flop alone takes 47 ps from clock to output at SS and 27 ps at FF (``DFFHQNx1``, LVT, lightly loaded), and where the parent balances that delay in the ``clk`` branch, the 5% derates of two separate branches of about 450 ps still leave up to 45 ps between them. The block is therefore timed for a phase difference of up to 50 ps between the two pins, in either direction. The functional constraints add it to the uncertainty of the paths between the two clocks in both directions (85 ps for setup, 58 ps for hold), and paths within one clock keep 35 ps and 8 ps. These paths are short copies and handshakes. Their setup keeps more than 380 ps at SS, and the hold repair after the tree needs about 230 delay cells more than without the tolerance (runs/phase-01).
+
 The grid has M1 rails, M5 and M6 straps, wide M7 straps outside the node-return band and minimum-width M7 straps on the band tracks that the bus leaves free, and an M8 and M9 mesh whose M9 straps are the supply pins. Power is estimated at 31.2 mW in the macros plus about 25 mW of logic, so 2% of the rail is the static drop limit.
 
 The feed points for the static drop analysis are the M9 supply straps along their whole length. The block is placed flat in the ray-tracing unit, whose own M9 mesh continues over the block at the same 21.6 um pitch, so each strap of the block is a strap of the parent grid and is held at the parent's voltage along its length. The 2% limit is the block's own share, measured from the M9 straps down to the cell and macro pins, and the parent's drop from its bumps to M9 adds to it. The sign-off configuration therefore names no separate sources and feeds each net over its block pins.
