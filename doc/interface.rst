@@ -182,7 +182,7 @@ Hits and misses
 
 A lookup misses when the identifier is not in its set. That is so before the identifier's first install after a main reset or an invalidate, after its way has been chosen as victim by another install into its set (tree pseudo-LRU over four ways, invalid ways first), after a fill error (an erroneous response is never installed) and after a parity error on its way. A record accepted at least 12 cycles after the acceptance of the fill response that installed its identifier, with no invalidate, reset or eviction of that way since, hits. A record accepted earlier than that can either hit or be served by the stored fill word, and in both cases it carries that fill's entry word. A set that has received at most four distinct identifiers since the last reset or invalidate never evicts.
 
-Each set keeps four valid bits and three replacement bits (p0, p1, p2), all cleared by the main reset. An invalidate clears the valid bits and keeps the replacement bits. Every hit on way w, and every install into way w, sets p0 to the inverse of w[1] and, when w[1] is 0, p1 to the inverse of w[0], otherwise p2 to the inverse of w[0]. An install goes into the lowest-numbered invalid way, or, with all four valid, into way {p0, p0 ? p2 : p1}. The victim is chosen when the install is written, from the state left by every earlier hit and install of the set. A hit updates the bits when its lookup finishes, about four cycles after acceptance, so the order of hits and installs that lie within a few cycles of each other is not defined here.
+Each set keeps four valid bits and three replacement bits (p0, p1, p2), all cleared by the main reset. An invalidate clears the valid bits and keeps the replacement bits. Every hit on way w, and every install into way w, sets p0 to the inverse of w[1] and, when w[1] is 0, p1 to the inverse of w[0], otherwise p2 to the inverse of w[0]. An install goes into the lowest-numbered invalid way, or, with all four valid, into way {p0, p0 ? p2 : p1}. The victim is chosen when the install is written, from the state left by every earlier hit and install of the set. A hit updates the bits when its lookup finishes, about four cycles after acceptance, so the order of hits and installs that lie within a few cycles of each other is not defined here. The bits left are always those of one such order.
 
 Every miss of an identifier while a fill of it is outstanding merges into that fill, so at most one fill of an identifier is outstanding at a time. After a fill of an identifier has been installed, no further fill of it is requested until it has been evicted, invalidated or reset. The eight tracker entries give at most eight outstanding fills. A miss that finds all eight in use stops record acceptance until one frees, while the records already in the window keep leaving.
 

@@ -109,19 +109,19 @@ module slc_set_state (
       assign update_here = update_group[g] & update_member[i];
       assign install_here = install_group[g] & install_member[i];
 
-      // an install into a way that the same edge clears for parity keeps the new line
+      // The install's victim was chosen before this edge's hit, so its touch goes first and the hit's second.
+      // An install into a way that the same edge clears for parity keeps the new line.
       always_comb begin
         valid_next = valid_q;
         plru_next = plru_q;
-        if (update_here) begin
+        if (update_here)
           valid_next = valid_next & ~update_clear;
-          if (update_hit)
-            plru_next = plru_touch(plru_next, update_way);
-        end
         if (install_here) begin
           valid_next[group_victim] = 1'b1;
           plru_next = plru_touch(plru_next, group_victim);
         end
+        if (update_here & update_hit)
+          plru_next = plru_touch(plru_next, update_way);
         if (invalidate_clear)
           valid_next = 4'b0000;
       end
