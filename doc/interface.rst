@@ -194,7 +194,7 @@ Every record of identifier X accepted no later than the acceptance of an error r
 Parity
 ~~~~~~
 
-The tag word holds even parity over tag bits 10:0, 21:11 and 30:22. While ``CTRL.parity_inject`` is set, every install writes parity bit 0 inverted. A lookup that reads such a way reports bit 185, treats the way as not hit and clears its valid bit, so the record misses and the identifier is fetched again. The records directly behind the first in the lookup stages (at most two) can report it as well.
+The tag word holds even parity over tag bits 10:0, 21:11 and 30:22. While ``CTRL.parity_inject`` is set, every install writes parity bit 0 inverted. A lookup that reads such a way reports bit 185, treats the way as not hit and clears its valid bit, so the record misses and the identifier is fetched again. A way that an install has written since that lookup read the set is not cleared, and its new line stays valid. The records directly behind the first in the lookup stages (at most two) can report it as well.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -98,7 +98,7 @@ The identifier is split into a 31-bit tag (bits 39:9) and a 9-bit index. The ind
 
 The macros are single-port with 218 ps clock-to-output and 50 ps setup and hold. Their timing view is typical only, so they carry a 10% derate in every corner. Each sits behind a wrapper (``slc_sram_tag``, ``slc_sram_entry``, ``slc_sram_desc``) that blocks writes in scan mode. The behavioural models follow the kit macro on reads, writes and idle cycles, with the output unknown after a cycle with the chip enable low, but a write replaces the word where the kit model ORs it into the old one.
 
-Valid bits and a 3-bit tree pseudo-LRU for each of the 512 sets are held in flops (3,584 flops). The victim choice at an install therefore sees every earlier install at once, and a reset or an invalidate clears the cache in one cycle without a walk of the tag macros. Invalid ways are chosen first. A hit's update and an install of one set that fall on one edge apply the install's touch first and the hit's second, because the victim was chosen from the state before the hit. A lookup that finds a parity error on a valid way treats the way as not hit and clears its valid bit.
+Valid bits and a 3-bit tree pseudo-LRU for each of the 512 sets are held in flops (3,584 flops). The victim choice at an install therefore sees every earlier install at once, and a reset or an invalidate clears the cache in one cycle without a walk of the tag macros. Invalid ways are chosen first. A hit's update and an install of one set that fall on one edge apply the install's touch first and the hit's second, because the victim was chosen from the state before the hit. A lookup that finds a parity error on a valid way treats the way as not hit and clears its valid bit in stage M. The clear spares every way that an install wrote into the set after the read, whether at the edge that registers the compare, at an edge of a tracker-full stall or at the edge of the clear itself.
 
 Window and select loop
 ----------------------

@@ -69,6 +69,7 @@ module slc_lookup (
   logic [47:4]      c_address;
   logic [3:0]       c_hit;
   logic [3:0]       c_parity_error;
+  logic [3:0]       c_installed;
   logic [3:0][31:0] c_word;
   logic [7:0]       c_match;
   logic [7:0]       c_match_alloc;
@@ -100,6 +101,7 @@ module slc_lookup (
   logic [1:0]       bank_write;
   logic [1:0][7:0]  bank_address;
   logic [1:0]       install_victim;
+  logic [3:0]       install_ways;
   logic [33:0]      tag_read [2][4];
   logic [31:0]      entry_read [2][4];
 
@@ -185,6 +187,21 @@ module slc_lookup (
       c_match_alloc <= alloc_vector;
       c_same_id <= h_data[39:0] == c_data[39:0];
     end
+  end
+
+  // The parity clear at the end of stage m must spare every way that an install wrote into the record's set
+  // after its read, so the ways written at the edge into m and at each edge of a stall are collected here.
+  // An install at the edge of the clear itself keeps its line in the set state.
+  always_comb begin
+    install_ways = '0;
+    install_ways[install_victim] = install_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (h_advance)
+      c_installed <= install_ways & {4{install_bank_set == h_bank_set}};
+    else
+      c_installed <= c_installed | (install_ways & {4{install_bank_set == c_bank_set}});
   end
 
   // tag compare and parity beside the macros
@@ -283,7 +300,7 @@ module slc_lookup (
     .update_bank_set  (c_bank_set),
     .update_hit       (hit),
     .update_way       (hit_way),
-    .update_clear     (c_parity_error),
+    .update_clear     (c_parity_error & ~c_installed),
     .install_write    (install_take),
     .install_bank_set (install_bank_set),
     .install_victim   (install_victim),
