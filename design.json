@@ -67,11 +67,11 @@
       "+test=errors",
       "+test=backpressure",
       "+test=config",
-      "+test=main_reset",
-      "+test=cfg_reset",
-      "+test=both_reset",
+      "+test=main_reset,cfg_reset,both_reset",
       "+test=random +seed=1",
-      "+test=replacement"
+      "+test=replacement",
+      "+test=replacement_race,parity_clear_race",
+      "+test=reset_entry"
     ]
   },
   "spec": "doc/spec.rst",

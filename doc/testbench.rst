@@ -47,7 +47,7 @@ The tracker counts as possibly full when the tags in use, plus fills answered in
 
 It also checks that a fill request names a pending miss of an identifier with no fill outstanding and no good install, at the address from an allowed base, and that its tag is free. A ``BASE_HI`` write made with no fill outstanding, none answered in the 12 cycles before it and none requested until its ``B`` response must be answered within 12 ``cfg_clk`` cycles, as a ``CTRL`` write is. It checks that the request and ``xlt_*`` hold valid and data until the transfer, that ``B`` and ``R`` hold theirs, and the response codes and read data of every register. Counters are compared exactly when the block has been idle for 20 cycles, ``STALL_COUNT`` only against the stalls that were possible. Records accepted from the ``B`` of an invalidate until its fills have returned are failures. ``node_out`` is compared with ``node_in`` of two cycles earlier at every edge from the third, through every reset.
 
-During a main reset, from the fourth edge after ``rst_n`` falls to the second edge after it rises, ``rec_ready``, ``xlt_valid``, ``fill_req_valid`` and ``fill_rsp_ready`` must be low. The same holds for ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` over the configuration reset, counted in ``cfg_clk`` edges. The record source and the fill responder keep offering transfers through the resets. Records in the block when the main reset takes effect are dropped from the expected set.
+During a main reset, from the fourth edge after ``rst_n`` falls to the second edge after it rises, ``rec_ready``, ``xlt_valid``, ``fill_req_valid`` and ``fill_rsp_ready`` must be low. The same holds for ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` over the configuration reset, counted in ``cfg_clk`` edges. From the first edge at which a reset input is low, a valid of its domain may drop without its transfer. The stricter rule of the Resets section, that the ports are idle from that first edge, is checked by the reset_entry run. The record source and the fill responder keep offering transfers through the resets. Records in the block when the main reset takes effect are dropped from the expected set.
 
 Runs
 ----
@@ -94,8 +94,17 @@ Runs
    * - ``+test=replacement``
      - every one of the 512 sets, one record per set in each round: a 16-step sequence of six identifiers from the main reset, chosen so that any single stuck or wrongly updated replacement or valid bit of a set changes some outcome, random rounds with the sets ordered by the low four set bits, an invalidate followed by the identifiers held before it, one install with ``parity_inject`` set in every set followed by its discovery, and for every set a hit of another group's set of the same member left in stage C by ``xlt_ready`` low while held fills install, with the hit's way chosen so that a wrong update moves the next victim; every record's bit 186 and bit 185 predicted
      - victims, hit updates, invalid ways first
+   * - ``+test=replacement_race``
+     - four identifiers installed into ways 0 to 3 of an empty set, so that way 0 is the next victim, and a fifth identifier's response released against a hit of way 1, accepted from four edges before to eight edges after the response, behind 0, 2 or 4 hits of other sets of the bank from the response on that hold the install back (39 episodes). Two more identifiers are then installed and the hit identifier and four others are looked up one at a time. Their bit 186 must be that of one of the two orders, install then hit or hit then install, the hit identifier must hit, and the sweep must reach both orders
+     - a hit and an install of one set in one cycle
+   * - ``+test=parity_clear_race``
+     - two identifiers installed into ways 0 and 1 of an empty set with ``parity_inject`` set, two into ways 2 and 3 without, and a record of the third identifier accepted from two edges before to three edges after the response of a fifth miss Z, on both banks. Then the same with a new identifier of the set stalled in stage M by a full tracker, accepted 3 to 10 edges before the response. The lookup must report bit 185, and Z sent 20 cycles after its response must hit with bit 185 clear and make no fill request
+     - a parity clear against an install of its set
+   * - ``+test=reset_entry``
+     - ``rst_n`` alone, falling 0.02, 0.25, 0.5 and 0.9 of a cycle after an edge with records offered in every cycle, fills outstanding and ``xlt_ready`` at 85%, then ``cfg_rst_n`` alone at the same fractions of a ``cfg_clk`` cycle with a write held by ``axi_bready`` low or a read held by ``axi_rready`` low. From the first edge at which the reset input is low to the second edge after it rises, no transfer may be taken and the readies and valids of the Resets section must be low. ``rec_ready`` must return after the main reset
+     - handshakes on reset entry
 
-The stage C case of the tracker run can also be run alone with ``+test=stall_install``. It is not a run of its own in the list, which is held to twelve runs.
+``+test`` takes a comma-separated list of tests, which run one after another in one simulation with the end-of-run checks after the last. Only the first test of a list starts from random inputs. The later ones start from the resets alone, because random values on the inputs of a configured block would be taken as transfers. The sign-off bench allows at most 12 runs, so the run list puts the three reset tests into one entry, and ``replacement_race`` and ``parity_clear_race`` into another. The stage C case of the tracker run can also be run alone with ``+test=stall_install``, but it is not in the list.
 
 Each run takes under a second of Verilator time on the full design, except the config run, which takes about 15 s for the hit counter. The options ``+debug``, ``+gap_log`` and ``+trace_from=N +trace_to=M`` print port events for triage, and ``+watch_set=N`` prints the predicted and observed outcome of every record of set N in the replacement run.
 
@@ -140,7 +149,7 @@ Known weaknesses
 - The second read of a stalled record after a forced install cannot be seen at the ports. A tracker-full stall ends when an entry frees, which is three cycles after the forced install at the earliest, so the record has read its set again by then in any case.
 - ``STALL_COUNT`` is checked only for being zero when no stall was possible, nonzero after the cold-cache stall, and no larger than the cycles since reset. ``STATUS.invalidate_busy`` is not required to clear within a bound.
 - Reserved register bits are not checked, and unexpected responses carry no error flag, so whether ``FILL_ERROR_COUNT`` counts them is left open.
-- ``axi_rready`` is always high, and ``axi_bready`` is held low at random only while the config run loads its descriptors.
+- ``axi_rready`` is high except for the read held through a configuration reset in the reset_entry run, and ``axi_bready`` is held low at random only while the config run loads its descriptors and for the write held in the reset_entry run.
 - Scan is not exercised. ``scan_en``, ``scan_mode`` and ``scan_in`` are tied to 0.
 - Icarus compiles the bench and runs the workload, but not every run, because of its string support.
 
@@ -151,7 +160,7 @@ The reordering revision (``mrigal_slc_eco``) is verified with a copy of this ben
 
 The reference model keeps acceptance order per group instead of per set, a group being the bank and set of the identifier together with its bits 12:9. An output transfer must therefore be the oldest record of its group still in the block, and records of different groups of one set may leave in any order, as the reordering section of the interface page allows. Every other check of the model is unchanged. In the misses run, the two misses answered in reverse order are given equal bits 12:9, so that the second still waits for the first.
 
-``+test`` takes a comma-separated list of tests, which run one after another in one simulation with the end-of-run checks after the last. Only the first test of a list starts from random inputs. The later ones start from the resets alone, because random values on the inputs of a configured block would be taken as transfers. The sign-off bench allows at most 12 runs, so the revision's run list puts the three reset tests into one entry and the ten directed tests below into two (``group_pass`` to ``group_resets``, and ``newest_miss_alternate_groups`` to ``two_misses_one_group``).
+The revision's run list puts the three reset tests into one entry, the ten directed tests below into another, and ``replacement_race``, ``parity_clear_race`` and ``reset_entry`` into a third, to stay within the 12 runs.
 
 Each directed test checks the transfer edge of chosen records, taken from the ports. A hit with no record ahead of it moves at the seventh edge after its acceptance. A record that must wait has not moved while its miss is held. The records released by a response move oldest first, one an edge, from the fifth edge after the response is accepted and never before the seventh edge after their own acceptance. The fills of the misses under test are held until the test releases them. Most tests take eight variants on the bank and set values 0x000, 0x1ff, 0x0aa and 0x155, in which the two groups compared differ in one bit of 12:9, every bit in two variants.
 
@@ -208,7 +217,7 @@ The mutant draw of the sign-off command on the revision RTL put only one mutant 
 Metal fix
 ---------
 
-The metal fix (``mrigal_slc_metal_eco``) is verified with another copy of this bench, which ``scripts/eco_src.sh`` builds with ``ECO_PATCHES=eco/metal`` from ``eco/metal/rtl.patch``, ``eco/metal/model.patch`` and ``eco/metal/tb.patch``. Its reference model expects SLVERR on ``B`` for every write to ``STATUS`` or a counter, and SLVERR with data 0 on ``R`` for every read of ``DESC_COMMIT``. Every other check is unchanged, so the writes to read-only registers and the reads of every word in the config run are judged by the new rule. The copy takes comma-separated test lists as the reordering copy does, and its run list puts the three reset tests into one entry to make room for the ``access_errors`` run.
+The metal fix (``mrigal_slc_metal_eco``) is verified with another copy of this bench, which ``scripts/eco_src.sh`` builds with ``ECO_PATCHES=eco/metal`` from ``eco/metal/rtl.patch``, ``eco/metal/model.patch`` and ``eco/metal/tb.patch``. Its reference model expects SLVERR on ``B`` for every write to ``STATUS`` or a counter, and SLVERR with data 0 on ``R`` for every read of ``DESC_COMMIT``. Every other check is unchanged, so the writes to read-only registers and the reads of every word in the config run are judged by the new rule. Its run list puts the three reset tests into one entry and ``replacement_race``, ``parity_clear_race`` and ``reset_entry`` into another, to make room for the ``access_errors`` run.
 
 ``+test=access_errors`` first makes every counter nonzero with a tracker-full stall, an error response and two unexpected responses. It then writes each of the seven read-only addresses with full strobes (the inverted value, then 0) and with zero strobes, and reads each back unchanged. Records of the warmed identifiers must still hit afterwards, and the counters must go on counting from their values. A read-only register and ``DESC_DATA_LO`` are written with ``AW`` from three cycles before ``W`` to three cycles after it, with ``axi_bready`` low at random. ``DESC_COMMIT`` is read with nonzero staging registers, at 0x01C and at 0x01F, and in the same cycle as a write to ``STATUS``. Ten pairs of accesses are then made back to back under a hit stream, the second offered as soon as the first has been taken, so that it is taken with no idle cycle after the first one's response. The pairs cover write then read and read then write with SLVERR and OKAY on either side, some with ``axi_rready`` held low for up to three cycles. Three writes follow one another in the same way (SLVERR, OKAY, SLVERR).
 

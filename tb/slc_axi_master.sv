@@ -35,6 +35,7 @@ module slc_axi_master (
   bit r_taken;
   bit chaos;
   int bready_pct;
+  bit rready_hold;
 
   function automatic logic [31:0] rnd();
     state = state ^ (state << 13);
@@ -166,7 +167,7 @@ module slc_axi_master (
     #(DRIVE);
     axi_arvalid <= 1;
     axi_araddr <= addr;
-    axi_rready <= 1;
+    axi_rready <= !rready_hold;
     forever begin
       @(posedge cfg_clk);
       ar_taken = axi_arvalid && axi_arready;
@@ -251,6 +252,7 @@ module slc_axi_master (
     aborts = 0;
     chaos = 0;
     bready_pct = 100;
+    rready_hold = 0;
     axi_awaddr = 0;
     axi_awvalid = 0;
     axi_wdata = 0;

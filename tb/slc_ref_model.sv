@@ -979,11 +979,11 @@ module slc_ref_model
     if (cfg_edge && cfg_armed && !cfg_quiet) begin
       if (b_seen && axi_bvalid && axi_bresp != b_resp_q)
         fail("axi_bresp changed while axi_bvalid waited");
-      if (b_seen && !axi_bvalid)
+      if (b_seen && !axi_bvalid && cfg_rst_n)
         fail("axi_bvalid dropped before the transfer");
       if (r_seen && axi_rvalid && (axi_rdata != r_data_q || axi_rresp != r_resp_q))
         fail("read data changed while axi_rvalid waited");
-      if (r_seen && !axi_rvalid)
+      if (r_seen && !axi_rvalid && cfg_rst_n)
         fail("axi_rvalid dropped before the transfer");
 
       if (axi_bvalid && !b_seen) begin
@@ -1056,8 +1056,8 @@ module slc_ref_model
       if (inval_wait && fills_in_flight() == 0)
         inval_wait = 0;
 
-      // translated output
-      if (xlt_hold) begin
+      // translated output; a valid may drop without its transfer once the reset input is low
+      if (xlt_hold && rst_n) begin
         if (!xlt_valid)
           fail("xlt_valid dropped before the transfer");
         else if (xlt_data != xlt_q)
@@ -1077,7 +1077,7 @@ module slc_ref_model
         xlt_hold = 0;
 
       // fill request
-      if (req_pending) begin
+      if (req_pending && rst_n) begin
         if (!fill_req_valid)
           fail("fill_req_valid dropped before the transfer");
         else if (fill_req_tag != req_tag_q || fill_req_addr != req_addr_q)

@@ -323,11 +323,20 @@ module slc_tb;
   int accept_at [QN];
   int out_at [QN];
 
+  bit out_miss [QN];
+  bit out_parity [QN];
+  int response_at [8];
+
   always @(posedge clk) begin : stamps
     if (!chaos && rec_valid && rec_ready)
       accept_at[int'(rec_data[63:40]) % QN] = cycle;
-    if (!chaos && !booting && xlt_valid && xlt_ready)
+    if (!chaos && !booting && xlt_valid && xlt_ready) begin
       out_at[int'(xlt_data[23:0]) % QN] = cycle;
+      out_miss[int'(xlt_data[23:0]) % QN] = xlt_data[186];
+      out_parity[int'(xlt_data[23:0]) % QN] = xlt_data[185];
+    end
+    if (!chaos && fill_rsp_valid && fill_rsp_ready)
+      response_at[fill_rsp_tag] = cycle;
   end
 
   // the ray ID is the queue position, so it finds the prediction
@@ -569,10 +578,16 @@ module slc_tb;
     cfg_rst_n = 1;
   endtask
 
+  // a later test of a list starts from the resets alone, because random inputs would reach a configured block
+  bit started;
+
   task automatic start(bit descriptors = 1);
-    chaos = 1;
-    axi.chaos = 1;
-    cycles(urand(10, 30));
+    if (!started) begin
+      chaos = 1;
+      axi.chaos = 1;
+      cycles(urand(10, 30));
+    end
+    started = 1;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 0;
@@ -2145,6 +2160,551 @@ module slc_tb;
     read_all();
   endtask
 
+  // records whose acceptance and output edges a directed test reads back
+  task automatic send_marked(logic [39:0] id, output int slot);
+    slot = q_tail % QN;
+    accept_at[slot] = -1;
+    out_at[slot] = -1;
+    send(id);
+  endtask
+
+  task automatic wait_out(int slot, int limit = 2000);
+    int t0;
+    t0 = cycle;
+    while (out_at[slot] < 0 && cycle - t0 < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic release_wait(logic [39:0] id);
+    int o0;
+    o0 = fill_responses;
+    release_id(id);
+    while (fill_responses == o0)
+      @(posedge clk);
+    release_mask = 0;
+  endtask
+
+  // The responder presents a released response at the next edge, and the source a queued record at the next
+  // edge, so with both done a fifth of a cycle after an edge, record k is accepted offsets[k] edges after the
+  // response when nothing stalls. Offsets must rise. The edges reached are read back from the ports.
+  task automatic release_against(logic [39:0] id, logic [39:0] records [$], int offsets [$], output int slots [$],
+                                 output int response);
+    int tag;
+    int slot;
+    int t0;
+    bit waiting;
+    tag = tag_for(id);
+    slots = {};
+    response = -1;
+    if (tag < 0) begin
+      model.fail($sformatf("no fill request seen for identifier %0h", id));
+      return;
+    end
+    response_at[tag] = -1;
+    for (int step = 0; step <= 12 || step <= 12 + offsets[offsets.size() - 1]; step++) begin
+      @(posedge clk);
+      #(period_ns * 0.2);
+      if (step == 12)
+        release_mask[tag] = 1;
+      foreach (records[k])
+        if (step == 12 + offsets[k]) begin
+          send_marked(records[k], slot);
+          slots.push_back(slot);
+        end
+    end
+    t0 = cycle;
+    do begin
+      @(posedge clk);
+      waiting = response_at[tag] < 0;
+      foreach (slots[k])
+        if (accept_at[slots[k]] < 0)
+          waiting = 1;
+    end while (waiting && cycle - t0 < 400);
+    release_mask[tag] = 0;
+    response = response_at[tag];
+    if (waiting)
+      model.fail($sformatf("no response of identifier %0h or not every record accepted against it", id));
+  endtask
+
+  // one set played in either order of a hit and an install: 0 install then hit, 1 hit then install
+  logic [39:0] order_way [2][4];
+  logic [3:0]  order_valid [2];
+  logic [2:0]  order_bits [2];
+
+  function automatic bit order_step(int m, logic [39:0] id);
+    int way;
+    bit miss;
+    logic [1:0] w;
+    way = -1;
+    for (int k = 0; k < 4; k++)
+      if (order_valid[m][k] && order_way[m][k] == id)
+        way = k;
+    miss = way < 0;
+    if (miss) begin
+      for (int k = 3; k >= 0; k--)
+        if (!order_valid[m][k])
+          way = k;
+      if (way < 0)
+        way = int'({order_bits[m][0], order_bits[m][0] ? order_bits[m][2] : order_bits[m][1]});
+      order_way[m][way] = id;
+      order_valid[m][way] = 1;
+    end
+    w = 2'(way);
+    order_bits[m][0] = ~w[1];
+    if (w[1])
+      order_bits[m][2] = ~w[0];
+    else
+      order_bits[m][1] = ~w[0];
+    return miss;
+  endfunction
+
+  function automatic string bits_text(logic [6:0] v);
+    string text;
+    text = "";
+    for (int k = 0; k < 7; k++)
+      text = {text, v[k] ? "1" : "0"};
+    return text;
+  endfunction
+
+  // A to D fill ways 0 to 3 of an empty set, which leaves the tree pointing at way 0. E's fill is released
+  // against a hit of B (way 1), with hits of other sets of the bank from the response on to hold the install back.
+  // Install then hit puts E into way 0 and G into way 2, hit then install puts E into way 2 and G into way 0,
+  // so G, H, B and the probes E, D, A and C give one outcome for each order.
+  task automatic race_episode(int episode, int offset, int blockers, logic [39:0] others [4], output int order,
+                              output int spacing);
+    logic [39:0] a;
+    logic [39:0] b;
+    logic [39:0] e;
+    logic [39:0] fill [4];
+    logic [39:0] tail [7];
+    logic [39:0] records [$];
+    int offsets [$];
+    int slots [$];
+    logic [6:0] seen;
+    logic [6:0] predicted [2];
+    logic bank;
+    logic [7:0] set;
+    int response;
+    int slot;
+    int b_slot;
+    int e_slot;
+    int r0;
+    bank = 1'(episode % 2);
+    set = 8'(16 + episode / 2);
+    for (int k = 0; k < 4; k++)
+      fill[k] = fresh(bank, set);
+    a = fill[0];
+    b = fill[1];
+    e = fresh(bank, set);
+    tail[0] = fresh(bank, set);
+    tail[1] = fresh(bank, set);
+    tail[2] = b;
+    tail[3] = e;
+    tail[4] = fill[3];
+    tail[5] = a;
+    tail[6] = fill[2];
+
+    for (int k = 0; k < 4; k++) begin
+      send(fill[k]);
+      drain();
+      cycles(14);
+    end
+    hold = 1;
+    release_mask = 0;
+    r0 = fill_requests;
+    send_marked(e, e_slot);
+    wait_requests(r0 + 1);
+    cycles(4);
+    records = {};
+    offsets = {};
+    b_slot = -1;
+    for (int k = -8; k <= 8; k++) begin
+      if (k == offset) begin
+        b_slot = records.size();
+        records.push_back(b);
+        offsets.push_back(k);
+      end else if (k >= -1 && records.size() - (b_slot >= 0 ? 1 : 0) < blockers) begin
+        records.push_back(others[records.size() - (b_slot >= 0 ? 1 : 0)]);
+        offsets.push_back(k);
+      end
+    end
+    release_against(e, records, offsets, slots, response);
+    b_slot = slots[b_slot];
+    spacing = accept_at[b_slot] - response;
+    hold = 0;
+    drain();
+    cycles(14);
+    if (out_miss[b_slot])
+      model.fail($sformatf("replacement_race: set %0h, B of way 1 missed %0d edges after E's response", {bank, set},
+                           spacing));
+    if (!out_miss[e_slot])
+      model.fail($sformatf("replacement_race: set %0h, E hit before it was installed", {bank, set}));
+
+    for (int k = 0; k < 7; k++) begin
+      send_marked(tail[k], slot);
+      drain();
+      cycles(14);
+      seen[k] = out_miss[slot];
+    end
+
+    for (int m = 0; m < 2; m++) begin
+      order_valid[m] = 0;
+      order_bits[m] = 0;
+      for (int k = 0; k < 4; k++)
+        void'(order_step(m, fill[k]));
+    end
+    void'(order_step(0, e));
+    void'(order_step(0, b));
+    void'(order_step(1, b));
+    void'(order_step(1, e));
+    for (int m = 0; m < 2; m++)
+      for (int k = 0; k < 7; k++)
+        predicted[m][k] = order_step(m, tail[k]);
+
+    order = -1;
+    for (int m = 1; m >= 0; m--)
+      if (seen == predicted[m])
+        order = m;
+    if (order < 0 || seen[2])
+      model.fail($sformatf("replacement_race: set %0h, B accepted %0d edges after E's response behind %0d hits of its bank: G H B E D A C missed %s, install then hit gives %s, hit then install %s",
+                           {bank, set}, spacing, blockers, bits_text(seen), bits_text(predicted[0]),
+                           bits_text(predicted[1])));
+  endtask
+
+  task automatic t_replacement_race();
+    logic [39:0] others [2][4];
+    int order;
+    int spacing;
+    int count [2];
+    int episode;
+    string outcome;
+    start();
+    defaults();
+    delay_min = 0;
+    delay_max = 0;
+    for (int bank = 0; bank < 2; bank++)
+      for (int k = 0; k < 4; k++) begin
+        others[bank][k] = fresh(1'(bank), 8'(200 + k));
+        send(others[bank][k]);
+      end
+    drain();
+    cycles(16);
+
+    count[0] = 0;
+    count[1] = 0;
+    episode = 0;
+    for (int blockers = 0; blockers <= 4; blockers += 2)
+      for (int offset = -4; offset <= 8; offset++) begin
+        race_episode(episode, offset, blockers, others[episode % 2], order, spacing);
+        outcome = "neither order";
+        if (order == 0)
+          outcome = "install then hit";
+        if (order == 1)
+          outcome = "hit then install";
+        $display("replacement_race episode %0d: B accepted %0d edges after E's response behind %0d hits, %s",
+                 episode, spacing, blockers, outcome);
+        if (order >= 0)
+          count[order]++;
+        episode++;
+      end
+    $display("replacement_race: %0d episodes, %0d install then hit, %0d hit then install", episode, count[0], count[1]);
+    if (count[0] == 0 || count[1] == 0)
+      model.fail("replacement_race: the sweep did not reach both orders of the hit and the install");
+    cycles(30);
+    read_all();
+  endtask
+
+  // X1 and X2 are installed with bad parity into ways 0 and 1 of an empty set, Y3 and Y4 with good parity into
+  // ways 2 and 3, and the fifth miss Z is answered against a lookup of the set, which is Y3 or, stalled, a new
+  // identifier W that finds the tracker full and waits in stage M until Z's response frees an entry. Z sent
+  // 20 cycles after its response must hit whichever order the clear and the install took.
+  task automatic parity_episode(int episode, int offset, bit stalled);
+    logic [39:0] x [5];
+    logic [39:0] w;
+    logic [39:0] records [$];
+    int offsets [$];
+    int slots [$];
+    string reader;
+    logic bank;
+    logic [7:0] set;
+    int first;
+    int response;
+    int spacing;
+    int z_slot;
+    int t0;
+    int r0;
+    bank = 1'(episode % 2);
+    set = 8'(64 + episode / 2);
+    for (int k = 0; k < 5; k++)
+      x[k] = fresh(bank, set);
+    w = fresh(bank, set);
+
+    hold = 1;
+    release_mask = 0;
+    r0 = fill_requests;
+    for (int k = 0; k < 5; k++)
+      send(x[k]);
+    wait_requests(r0 + 5);
+    wreg(REG_CTRL, 32'h5);
+    cycles(4);
+    release_wait(x[0]);
+    release_wait(x[1]);
+    cycles(12);
+    wreg(REG_CTRL, 32'h1);
+    cycles(4);
+    release_wait(x[2]);
+    release_wait(x[3]);
+    cycles(16);
+
+    records = {};
+    offsets = {offset};
+    reader = "Y3";
+    if (stalled)
+      reader = "W stalled in stage M";
+    if (stalled) begin
+      r0 = fill_requests;
+      for (int k = 0; k < 7; k++)
+        send(fresh(~bank, 8'(160 + 8 * (episode % 4) + k)));
+      wait_requests(r0 + 7);
+      records.push_back(w);
+    end else
+      records.push_back(x[2]);
+    release_against(x[4], records, offsets, slots, response);
+    first = slots[0];
+    spacing = accept_at[first] - response;
+
+    t0 = cycle;
+    while (stalled && tag_for(w) < 0 && cycle - t0 < 100)
+      @(posedge clk);
+    while (cycle < response + 18)
+      @(posedge clk);
+    r0 = fill_requests;
+    hold = 0;
+    send_marked(x[4], z_slot);
+    wait_out(z_slot);
+    cycles(4);
+    if (out_at[z_slot] < 0)
+      model.fail($sformatf("parity_clear_race: set %0h, Z sent 20 cycles after its response never left", {bank, set}));
+    else if (out_miss[z_slot] || out_parity[z_slot] || fill_requests != r0)
+      model.fail($sformatf("parity_clear_race: set %0h, %s accepted %0d edges after Z's response: Z accepted %0d cycles after its response has bit 186 %0d bit 185 %0d and made %0d fill requests",
+                           {bank, set}, reader, spacing,
+                           accept_at[z_slot] - response, out_miss[z_slot], out_parity[z_slot],
+                           fill_requests - r0));
+    drain();
+    if (out_miss[first] != stalled || !out_parity[first])
+      model.fail($sformatf("parity_clear_race: set %0h, the lookup that read the bad ways has bit 186 %0d bit 185 %0d",
+                           {bank, set}, out_miss[first], out_parity[first]));
+    $display("parity_clear_race episode %0d: %s accepted %0d edges after Z's response, Z then missed %0d", episode,
+             reader, spacing, out_miss[z_slot]);
+    cycles(16);
+  endtask
+
+  task automatic t_parity_clear_race();
+    int stall_offsets [4] = '{-10, -6, -4, -3};
+    int episode;
+    start();
+    defaults();
+    delay_min = 0;
+    delay_max = 0;
+    episode = 0;
+    for (int offset = -2; offset <= 3; offset++)
+      for (int bank = 0; bank < 2; bank++) begin
+        parity_episode(episode, offset, 0);
+        episode++;
+      end
+    foreach (stall_offsets[k])
+      for (int bank = 0; bank < 2; bank++) begin
+        parity_episode(episode, stall_offsets[k], 1);
+        episode++;
+      end
+    cycles(30);
+    read_all();
+  endtask
+
+  // port activity from the first edge at which a reset input is low to the second edge after it rises
+  bit entry_main_on;
+  int entry_main_fall;
+  int entry_main_rise;
+  string entry_main_seen;
+  int entry_main_taken;
+  int cfg_cycle;
+  bit entry_cfg_on;
+  int entry_cfg_fall;
+  int entry_cfg_rise;
+  string entry_cfg_seen;
+  int entry_cfg_taken;
+
+  always @(posedge clk) begin : entry_main_watch
+    string active;
+    if (entry_main_on && cycle > entry_main_fall && cycle <= entry_main_rise + 2) begin
+      active = "";
+      if (rec_ready)
+        active = {active, " rec_ready"};
+      if (xlt_valid)
+        active = {active, " xlt_valid"};
+      if (fill_req_valid)
+        active = {active, " fill_req_valid"};
+      if (fill_rsp_ready)
+        active = {active, " fill_rsp_ready"};
+      if (active != "")
+        entry_main_seen = {entry_main_seen, $sformatf(" (edge %0d:%s)", cycle - entry_main_fall, active)};
+      entry_main_taken += int'(rec_valid && rec_ready) + int'(xlt_valid && xlt_ready)
+                          + int'(fill_req_valid && fill_req_ready) + int'(fill_rsp_valid && fill_rsp_ready);
+    end
+  end
+
+  always @(posedge cfg_clk) begin : entry_cfg_watch
+    string active;
+    cfg_cycle++;
+    if (entry_cfg_on && cfg_cycle > entry_cfg_fall && cfg_cycle <= entry_cfg_rise + 2) begin
+      active = "";
+      if (axi_awready)
+        active = {active, " axi_awready"};
+      if (axi_wready)
+        active = {active, " axi_wready"};
+      if (axi_arready)
+        active = {active, " axi_arready"};
+      if (axi_bvalid)
+        active = {active, " axi_bvalid"};
+      if (axi_rvalid)
+        active = {active, " axi_rvalid"};
+      if (active != "")
+        entry_cfg_seen = {entry_cfg_seen, $sformatf(" (edge %0d:%s)", cfg_cycle - entry_cfg_fall, active)};
+      entry_cfg_taken += int'(axi_awvalid && axi_awready) + int'(axi_wvalid && axi_wready)
+                         + int'(axi_arvalid && axi_arready) + int'(axi_bvalid && axi_bready)
+                         + int'(axi_rvalid && axi_rready);
+    end
+  end
+
+  // each reset input falls a fraction of its clock's cycle after an edge; edges are counted from that edge
+  real entry_phase [4] = '{0.02, 0.25, 0.5, 0.9};
+  string entry_phase_name [4] = '{"right after the edge", "early in the cycle", "in the middle of the cycle",
+                                  "late in the cycle"};
+
+  task automatic t_reset_entry();
+    string access;
+    logic [1:0] resp;
+    logic [31:0] d;
+    bit ok;
+    bit offered;
+    int outstanding;
+    start();
+    defaults();
+    make_pool(64, 1, 3, 5);
+    warm_pool();
+
+    // rst_n alone, with records offered in every cycle, fills outstanding and xlt_ready mostly high
+    for (int p = 0; p < 4; p++) begin
+      xlt_ready_pct = 85;
+      req_ready_pct = 80;
+      delay_min = 5;
+      delay_max = 40;
+      for (int i = 0; i < 200; i++)
+        send(chance(25) ? fresh(1'(i % 2), 8'(rnd())) : pool_pick());
+      cycles(60 + 7 * p);
+      entry_main_seen = "";
+      entry_main_taken = 0;
+      @(posedge clk);
+      #(period_ns * entry_phase[p]);
+      outstanding = $countones(pend_mask);
+      offered = rec_valid;
+      rst_n = 0;
+      entry_main_fall = cycle;
+      entry_main_rise = NEVER;
+      entry_main_on = 1;
+      repeat (8) @(posedge clk);
+      #(period_ns * entry_phase[p]);
+      rst_n = 1;
+      entry_main_rise = cycle;
+      cycles(3);
+      entry_main_on = 0;
+      $display("reset_entry: rst_n falling %s, %0d fills outstanding, ports active%s", entry_phase_name[p],
+               outstanding, entry_main_seen == "" ? " at no edge" : entry_main_seen);
+      if (outstanding == 0 || !offered)
+        model.fail($sformatf("reset_entry: rst_n falling %s: %0d fills outstanding and rec_valid %0d at the fall",
+                             entry_phase_name[p], outstanding, offered));
+      if (entry_main_seen != "" || entry_main_taken != 0)
+        model.fail($sformatf("reset_entry: rst_n falling %s: ports active at edges counted from the fall%s, %0d transfers taken",
+                             entry_phase_name[p], entry_main_seen, entry_main_taken));
+      repeat (40) begin
+        if (rec_ready)
+          break;
+        @(posedge clk);
+      end
+      if (!rec_ready)
+        model.fail("reset_entry: rec_ready did not return after a main reset");
+      drain();
+      cycles(20);
+    end
+
+    // cfg_rst_n alone, with the response of a write held by axi_bready low or of a read by axi_rready low
+    defaults();
+    for (int p = 0; p < 4; p++)
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int i = 0; i < 60; i++)
+          send(pool_pick());
+        ok = 0;
+        access = "read";
+        if (kind == 0)
+          access = "write";
+        forks_open++;
+        fork
+          begin
+            if (kind == 0) begin
+              axi.bready_pct = 0;
+              axi.write(REG_DESC_DATA_LO, rnd(), 4'hf, 0, 0, resp, ok);
+            end else begin
+              axi.rready_hold = 1;
+              axi.read(REG_BASE_LO, d, resp, ok);
+            end
+            forks_open--;
+          end
+        join_none
+        offered = 0;
+        repeat (40) begin
+          @(posedge cfg_clk);
+          if (kind == 0 ? axi_bvalid : axi_rvalid) begin
+            offered = 1;
+            break;
+          end
+        end
+        repeat (p % 2) @(posedge cfg_clk);
+        entry_cfg_seen = "";
+        entry_cfg_taken = 0;
+        @(posedge cfg_clk);
+        #(2.0 * period_ns * entry_phase[p]);
+        cfg_rst_n = 0;
+        entry_cfg_fall = cfg_cycle;
+        entry_cfg_rise = NEVER;
+        entry_cfg_on = 1;
+        repeat (4) @(posedge cfg_clk);
+        #(2.0 * period_ns * entry_phase[p]);
+        cfg_rst_n = 1;
+        entry_cfg_rise = cfg_cycle;
+        repeat (3) @(posedge cfg_clk);
+        entry_cfg_on = 0;
+        axi.bready_pct = 100;
+        axi.rready_hold = 0;
+        join_all();
+        $display("reset_entry: cfg_rst_n falling %s with a %s response held, ports active%s", entry_phase_name[p],
+                 access, entry_cfg_seen == "" ? " at no edge" : entry_cfg_seen);
+        if (!offered)
+          model.fail($sformatf("reset_entry: cfg_rst_n falling %s: the %s response was never offered",
+                               entry_phase_name[p], access));
+        if (ok)
+          model.fail($sformatf("reset_entry: cfg_rst_n falling %s: the held %s response was taken", entry_phase_name[p],
+                               access));
+        if (entry_cfg_seen != "" || entry_cfg_taken != 0)
+          model.fail($sformatf("reset_entry: cfg_rst_n falling %s with a %s response held: ports active at cfg_clk edges counted from the fall%s, %0d transfers taken",
+                               entry_phase_name[p], access, entry_cfg_seen, entry_cfg_taken));
+        set_base(base_now);
+        wreg(REG_CTRL, 32'h1);
+        drain();
+      end
+    cycles(30);
+    read_all();
+  endtask
+
   // everything at random
   task automatic t_random();
     int action;
@@ -2215,6 +2775,8 @@ module slc_tb;
   endtask
 
   initial begin : run
+    string names [$];
+    int from;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("test=%s", test))
@@ -2269,24 +2831,40 @@ module slc_tb;
     if (!$value$plusargs("watch_set=%d", watch_set))
       watch_set = -1;
     unexpected_wanted = 0;
+    started = 0;
     defaults();
     $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
-    case (test)
-      "workload": t_workload();
-      "misses": t_misses();
-      "tracker": t_tracker();
-      "stall_install": t_stall_install();
-      "install": t_install();
-      "errors": t_errors();
-      "backpressure": t_backpressure();
-      "config": t_config();
-      "main_reset": t_main_reset();
-      "cfg_reset": t_cfg_reset();
-      "both_reset": t_both_reset();
-      "random": t_random();
-      "replacement": t_replacement();
-      default: model.fail($sformatf("unknown test %s", test));
-    endcase
+
+    // a comma-separated list runs its tests one after another
+    from = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[k]) begin
+      if (names.size() > 1)
+        $display("test %s at cycle %0d", names[k], cycle);
+      case (names[k])
+        "workload": t_workload();
+        "misses": t_misses();
+        "tracker": t_tracker();
+        "stall_install": t_stall_install();
+        "install": t_install();
+        "errors": t_errors();
+        "backpressure": t_backpressure();
+        "config": t_config();
+        "main_reset": t_main_reset();
+        "cfg_reset": t_cfg_reset();
+        "both_reset": t_both_reset();
+        "random": t_random();
+        "replacement": t_replacement();
+        "replacement_race": t_replacement_race();
+        "parity_clear_race": t_parity_clear_race();
+        "reset_entry": t_reset_entry();
+        default: model.fail($sformatf("unknown test %s", names[k]));
+      endcase
+    end
     if (model.pend_n != 0 || queued() != 0)
       model.fail($sformatf("%0d records still in the block at the end", model.pend_n));
     finish_run();

@@ -1,6 +1,6 @@
 --- a/tb/slc_axi_master.sv
 +++ b/tb/slc_axi_master.sv
-@@ -246,6 +246,97 @@
+@@ -247,6 +247,97 @@
      end
    endtask
  
@@ -100,27 +100,7 @@
      aborts = 0;
 --- a/tb/slc_tb.sv
 +++ b/tb/slc_tb.sv
-@@ -569,10 +569,16 @@
-     cfg_rst_n = 1;
-   endtask
- 
-+  // a later test of a list starts from the resets alone, because random inputs would reach a configured block
-+  bit started;
-+
-   task automatic start(bit descriptors = 1);
--    chaos = 1;
--    axi.chaos = 1;
--    cycles(urand(10, 30));
-+    if (!started) begin
-+      chaos = 1;
-+      axi.chaos = 1;
-+      cycles(urand(10, 30));
-+    end
-+    started = 1;
-     @(posedge clk);
-     #(period_ns * 0.3);
-     rst_n = 0;
-@@ -2214,7 +2220,258 @@
+@@ -2774,6 +2774,255 @@
      read_all();
    endtask
  
@@ -374,63 +354,13 @@
 +  endtask
 +
    initial begin : run
-+    string names [$];
-+    int from;
-     if (!$value$plusargs("seed=%d", seed))
-       seed = 1;
-     if (!$value$plusargs("test=%s", test))
-@@ -2269,24 +2526,38 @@
-     if (!$value$plusargs("watch_set=%d", watch_set))
-       watch_set = -1;
-     unexpected_wanted = 0;
-+    started = 0;
-     defaults();
-     $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
--    case (test)
--      "workload": t_workload();
--      "misses": t_misses();
--      "tracker": t_tracker();
--      "stall_install": t_stall_install();
--      "install": t_install();
--      "errors": t_errors();
--      "backpressure": t_backpressure();
--      "config": t_config();
--      "main_reset": t_main_reset();
--      "cfg_reset": t_cfg_reset();
--      "both_reset": t_both_reset();
--      "random": t_random();
--      "replacement": t_replacement();
--      default: model.fail($sformatf("unknown test %s", test));
--    endcase
-+
-+    // a comma-separated list runs its tests one after another
-+    from = 0;
-+    for (int i = 0; i <= test.len(); i++)
-+      if (i == test.len() || test[i] == ",") begin
-+        names.push_back(test.substr(from, i - 1));
-+        from = i + 1;
-+      end
-+    foreach (names[k]) begin
-+      if (names.size() > 1)
-+        $display("test %s at cycle %0d", names[k], cycle);
-+      case (names[k])
-+        "workload": t_workload();
-+        "misses": t_misses();
-+        "tracker": t_tracker();
-+        "stall_install": t_stall_install();
-+        "install": t_install();
-+        "errors": t_errors();
-+        "backpressure": t_backpressure();
-+        "config": t_config();
-+        "main_reset": t_main_reset();
-+        "cfg_reset": t_cfg_reset();
-+        "both_reset": t_both_reset();
-+        "random": t_random();
-+        "replacement": t_replacement();
+     string names [$];
+     int from;
+@@ -2862,6 +3111,7 @@
+         "replacement_race": t_replacement_race();
+         "parity_clear_race": t_parity_clear_race();
+         "reset_entry": t_reset_entry();
 +        "access_errors": t_access_errors();
-+        default: model.fail($sformatf("unknown test %s", names[k]));
-+      endcase
-+    end
-     if (model.pend_n != 0 || queued() != 0)
-       model.fail($sformatf("%0d records still in the block at the end", model.pend_n));
-     finish_run();
+         default: model.fail($sformatf("unknown test %s", names[k]));
+       endcase
+     end
