@@ -106,6 +106,8 @@ Runs
 
 ``+test`` takes a comma-separated list of tests, which run one after another in one simulation with the end-of-run checks after the last. Only the first test of a list starts from random inputs. The later ones start from the resets alone, because random values on the inputs of a configured block would be taken as transfers. The sign-off bench allows at most 12 runs, so the run list puts the three reset tests into one entry, and ``replacement_race`` and ``parity_clear_race`` into another. The stage C case of the tracker run can also be run alone with ``+test=stall_install``, but it is not in the list.
 
+The run process forks every test of the list into a process of its own and waits for it to end. Verilator compiles each process into one C++ coroutine, which it never splits, so a single process holding every test gave a function of about 255,000 lines that took the C++ compiler about 19 minutes. A test added to the bench, or by a patch in ``eco/``, must therefore be dispatched in the same form (``"name": fork t_name(); join``).
+
 Each run takes under a second of Verilator time on the full design, except the config run, which takes about 15 s for the hit counter. The options ``+debug``, ``+gap_log`` and ``+trace_from=N +trace_to=M`` print port events for triage, and ``+watch_set=N`` prints the predicted and observed outcome of every record of set N in the replacement run.
 
 Figures

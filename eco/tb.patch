@@ -959,23 +959,23 @@
        if (names.size() > 1)
          $display("test %s at cycle %0d", names[k], cycle);
 +      group_checks = 0;
+       // every test is forked into a process of its own, because Verilator compiles one process into one
+       // coroutine and a single coroutine holding every test takes the C++ compiler many minutes
        case (names[k])
-         "workload": t_workload();
-         "misses": t_misses();
-@@ -2862,6 +3794,16 @@
-         "replacement_race": t_replacement_race();
-         "parity_clear_race": t_parity_clear_race();
-         "reset_entry": t_reset_entry();
-+        "group_pass": t_group_pass();
-+        "group_hold": t_group_hold();
-+        "group_order": t_group_order();
-+        "group_newest": t_group_newest();
-+        "group_broadcast": t_group_broadcast();
-+        "group_resets": t_group_resets();
-+        "newest_miss_alternate_groups": t_newest_miss_alternate_groups();
-+        "group_bit13": t_group_bit13();
-+        "group_other_set": t_group_other_set();
-+        "two_misses_one_group": t_two_misses_one_group();
+@@ -2864,6 +3796,16 @@
+         "replacement_race": fork t_replacement_race(); join
+         "parity_clear_race": fork t_parity_clear_race(); join
+         "reset_entry": fork t_reset_entry(); join
++        "group_pass": fork t_group_pass(); join
++        "group_hold": fork t_group_hold(); join
++        "group_order": fork t_group_order(); join
++        "group_newest": fork t_group_newest(); join
++        "group_broadcast": fork t_group_broadcast(); join
++        "group_resets": fork t_group_resets(); join
++        "newest_miss_alternate_groups": fork t_newest_miss_alternate_groups(); join
++        "group_bit13": fork t_group_bit13(); join
++        "group_other_set": fork t_group_other_set(); join
++        "two_misses_one_group": fork t_two_misses_one_group(); join
          default: model.fail($sformatf("unknown test %s", names[k]));
        endcase
      end

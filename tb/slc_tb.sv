@@ -2845,23 +2845,25 @@ module slc_tb;
     foreach (names[k]) begin
       if (names.size() > 1)
         $display("test %s at cycle %0d", names[k], cycle);
+      // every test is forked into a process of its own, because Verilator compiles one process into one
+      // coroutine and a single coroutine holding every test takes the C++ compiler many minutes
       case (names[k])
-        "workload": t_workload();
-        "misses": t_misses();
-        "tracker": t_tracker();
-        "stall_install": t_stall_install();
-        "install": t_install();
-        "errors": t_errors();
-        "backpressure": t_backpressure();
-        "config": t_config();
-        "main_reset": t_main_reset();
-        "cfg_reset": t_cfg_reset();
-        "both_reset": t_both_reset();
-        "random": t_random();
-        "replacement": t_replacement();
-        "replacement_race": t_replacement_race();
-        "parity_clear_race": t_parity_clear_race();
-        "reset_entry": t_reset_entry();
+        "workload": fork t_workload(); join
+        "misses": fork t_misses(); join
+        "tracker": fork t_tracker(); join
+        "stall_install": fork t_stall_install(); join
+        "install": fork t_install(); join
+        "errors": fork t_errors(); join
+        "backpressure": fork t_backpressure(); join
+        "config": fork t_config(); join
+        "main_reset": fork t_main_reset(); join
+        "cfg_reset": fork t_cfg_reset(); join
+        "both_reset": fork t_both_reset(); join
+        "random": fork t_random(); join
+        "replacement": fork t_replacement(); join
+        "replacement_race": fork t_replacement_race(); join
+        "parity_clear_race": fork t_parity_clear_race(); join
+        "reset_entry": fork t_reset_entry(); join
         default: model.fail($sformatf("unknown test %s", names[k]));
       endcase
     end

@@ -356,11 +356,11 @@
    initial begin : run
      string names [$];
      int from;
-@@ -2862,6 +3111,7 @@
-         "replacement_race": t_replacement_race();
-         "parity_clear_race": t_parity_clear_race();
-         "reset_entry": t_reset_entry();
-+        "access_errors": t_access_errors();
+@@ -2864,6 +3113,7 @@
+         "replacement_race": fork t_replacement_race(); join
+         "parity_clear_race": fork t_parity_clear_race(); join
+         "reset_entry": fork t_reset_entry(); join
++        "access_errors": fork t_access_errors(); join
          default: model.fail($sformatf("unknown test %s", names[k]));
        endcase
      end
