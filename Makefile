@@ -211,9 +211,10 @@ image: $(IMAGE_INPUT)
 early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/mrigal_slc.toml --early $<
 
-# restructuring proof of the RTL against the reference, the first RTL to pass the bench (commit bff53e8)
+# restructuring proof of the RTL against the reference, the first RTL with the race and reset-entry mends to pass the
+# bench (commit cd24f83)
 proof:
-	scripts/restructure_proof.sh bff53e8053ad80608e3df2877f410987ed657724 rtl
+	scripts/restructure_proof.sh cd24f8309e12aa4e13094c6c407c61bd80033343 rtl
 
 # Every level to GDS, the sign-off command and the project's own checks. The restructuring proof reads only the
 # RTL, so it runs in the background from the start. The reordering revision and then the metal fix are laid out
