@@ -40,3 +40,4 @@ eco-05,"trials of the ECO route passes on route-08's databases: every net held (
 metal-01,"access-error fix on release 1.2's base: 6 spares of cluster 1, 0 cells changed, 20 nets; sign-off without the function group: 21 checks pass, routing fails on 4 corner-spacing markers of the held pass mode; bench, mutants and coverage of the level pass",+14.9 (sign-off),0,+11.2 (sign-off FF),0,4 (corner spacing),,56.3,runs/metal-01.rst
 metal-01b,"the access-error fix laid out again with the rules lifted on the base whose hold ECO routed clean in one pass (4 own nets, no clock net); the fix routed clean in one pass, 0 cells changed, 20 own and 3 other nets, no clock net; not signed off",+14.86 (flow),0,+11.21 (flow),0,0 (router),,56.3,runs/metal-01.rst
 phase-01,timing study of a 50 ps phase tolerance between clk and cfg_clk on the flow's 5_2_cts and 6_grt databases of the present design; no layout written; about 230 more hold delay cells at the tree stage,+19.0 (6_grt SS),0,-35.2 (6_grt FF between the clocks; repaired in the next layout),,,,,runs/phase-01.rst
+bench-03,"directed tests of the replacement race, the parity clear and reset entry: fail on d54f7f8, pass on 050a52c with bench 16/16, mutants 30/30 and 20/20, lines 100%, branches 98.5%",,,,,,,,runs/bench-03.rst
