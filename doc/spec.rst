@@ -279,19 +279,19 @@ The planned size of the block is about 48,000 cells. The first synthesis of the 
      - Cells
      - Flops
    * - Valid and replacement state (``slc_set_state``)
-     - 25,365
+     - 24,743
      - 3,584
    * - Window and select loop (``slc_window``, ``slc_hold_match``)
-     - 6,580
+     - 6,597
      - 2,494
    * - Miss tracker and fill port (``slc_miss_tracker``)
-     - 3,911
+     - 3,936
      - 1,312
    * - Lookup pipeline, compare and way select (``slc_lookup``)
-     - 3,803
-     - 647
+     - 3,870
+     - 651
    * - Output stage and skid buffer (``slc_output``)
-     - 2,907
+     - 2,908
      - 579
    * - Node-return stages (``slc_node_return``)
      - 2,112
@@ -300,10 +300,10 @@ The planned size of the block is about 48,000 cells. The first synthesis of the 
      - 895
      - 192
    * - Top, descriptor table, AXI4-Lite slave, configuration bridge, resets and clock gates
-     - 2,405
+     - 2,421
      - 520
    * - Total
-     - 47,978
-     - 10,384
+     - 47,482
+     - 10,388
 
 These are synthesised cells, before scan, repair buffers and the clock tree.
