@@ -39,6 +39,13 @@ set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex 
 set_wire_rc -clock -resistance [lindex $wire_rc_clock 0] -capacitance [lindex $wire_rc_clock 1]
 
 set report [open $reports/route_eco.txt w]
+
+# slew and capacitance on the extracted wires
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+puts $report "slew or capacitance misses: $electrical_before before repair,\
+ [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] after"
+
 set endpoints [hold_endpoints $route_hold_margin]
 set buffers [hold_buffer_count]
 unset_dont_use $hold_delay_cells
