@@ -142,7 +142,8 @@ $(FLOW_DIR)/6_route_repair.odb: $(FLOW_DIR)/route_repair.inputs
 	$(call run_stage,route_repair,FLOW_INPUT=$(FLOW_DIR)/6_route.odb FLOW_SPEF=$(FLOW_DIR)/6_route.spef FLOW_OUTPUT=$@ $(OPENROAD) flow/scripts/route_repair.tcl)
 
 $(FLOW_DIR)/route_eco.inputs: $(FLOW_DIR)/6_route_repair.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/6_route.spef $(ROUTE_SETTINGS) flow/settings/route_eco.tcl flow/scripts/load.tcl $(FLOW_SDC) \
+	$(call stamp,$< $(FLOW_DIR)/6_route.spef $(ROUTE_SETTINGS) flow/settings/route_eco.tcl flow/settings/route_eco_repair.tcl \
+	  flow/scripts/load.tcl $(FLOW_SDC) \
 	  $(addprefix flow/scripts/,route_eco.tcl clock_rematch.tcl hold_repair.tcl route_passes.tcl route_pass.tcl route_check.tcl))
 
 $(FLOW_DIR)/6_route_eco.odb: $(FLOW_DIR)/route_eco.inputs

@@ -4,6 +4,7 @@ set corners {ss ff}
 source flow/scripts/load.tcl
 source flow/settings/hold.tcl
 source flow/settings/route_eco.tcl
+source flow/settings/route_eco_repair.tcl
 source flow/scripts/hold_repair.tcl
 source flow/scripts/route_passes.tcl
 read_db $::env(FLOW_INPUT)
@@ -111,7 +112,7 @@ if {!$changed} {
   global_connect
   set placed ${output_root}_placed.odb
   write_db $placed
-  lassign [route_in_passes $placed $::env(FLOW_OUTPUT) {} $route_eco_iterations $route_eco_passes \
+  lassign [route_in_passes $placed $::env(FLOW_OUTPUT) {} $route_eco_iterations $route_eco_pass_limit \
     $reports ${output_root}_incremental] outcome passes reroute lines
   foreach line $lines {
     puts $report "incremental $line"

@@ -1,9 +1,4 @@
 # hold ECO on the routed database
-# A buffer tree of the set-state valid clear came out of the first route with 379 ps of slew at FF on its loads
-# (runs/route-09), so slew and capacitance are repaired on the extracted wires ahead of hold, with some margin
-# against sign-off's own extraction.
-set route_slew_margin 10
-set route_cap_margin 10
 # The margin covers the flow's single extraction against sign-off's corner RC (-41.6 ps here against -43.8 ps
 # in sign-off on the reset input, runs/signoff-04) and the reroute of the nets that the repair changes.
 set route_hold_margin 10
@@ -19,4 +14,4 @@ set reset_delay_max 8
 set match_fast_buffer BUFx4_ASAP7_75t_SL
 # The change is routed on the kept wires in passes, as in the revision's layout stage (eco_incremental_iterations)
 set route_eco_iterations 10
-set route_eco_passes 6
+set route_eco_passes 3
