@@ -210,7 +210,7 @@ The base layout carries clusters of spare cells, so that a functional fix can be
 
 ``XOR2x2`` and ``XNOR2x2`` are used instead of the x1 sizes, which are wider in this kit. A cluster also holds one ``TIEHIx1`` and two ``TIELOx1`` cells, each with at most 16 input pins (``spare_tie_fanout``), so a cluster is 20 cells of 2.26 um2. The kinds, their counts, the pitch and the distance limit are set in ``flow/settings/place.tcl``.
 
-The placed design has 54 clusters: 918 spares and 162 tie cells, 122.0 um2 or 1.5% of the standard-cell area. The spares are 1.7% of the other standard cells (about 54,700 after placement). The count is set by reach rather than by a share of the cells. Every logic cell must have a spare gate of each kind within 20 um (cell centre to cell centre). A connection of that length adds about 3.5 fF at the flow's wire estimate (0.175 fF/um), the load of a few gate inputs, so a fix rarely needs a spare buffer for its wires.
+The placed design has 53 clusters: 901 spares and 159 tie cells, 1.5% of the standard-cell area (runs/route-09; 54 clusters and 918 spares in the base of release 1.2). The spares are 1.7% of the other standard cells (about 54,700 after placement). The count is set by reach rather than by a share of the cells. Every logic cell must have a spare gate of each kind within 20 um (cell centre to cell centre). A connection of that length adds about 3.5 fF at the flow's wire estimate (0.175 fF/um), the load of a few gate inputs, so a fix rarely needs a spare buffer for its wires.
 
 Placement
 ~~~~~~~~~

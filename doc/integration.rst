@@ -17,7 +17,7 @@ Mrigal-SLC is delivered as a hardened block in three levels, each with its GDS, 
      - base layers and metal
    * - ``mrigal_slc_metal_eco``
      - the access-error fix (SLVERR on a write to a read-only register and on a read of ``DESC_COMMIT``), made with spare gates
-     - metal and via layers only; the base's cells, places and fill are those of release 1.2
+     - metal and via layers only; the cells, places and fill are the base's
 
 The two revisions are alternatives built on the same base. Their ports, pin positions, outline and clock tree are those of the base, so the three abstracts have the same pins and outline, and a parent that changes level needs new timing views and GDS only. The access-error rule of each level is in the interface page.
 
@@ -26,7 +26,7 @@ Clocks
 
 ``clk`` runs at up to 900 MHz (1.111 ns). ``cfg_clk`` must be ``clk`` divided by two, with its rising edges aligned with every other rising edge of ``clk``, and each of its edges must reach the block's ``cfg_clk`` pin within 50 ps of the matching edge of ``clk`` at its pin, before or after it, at every corner. The two clocks are timed together. No asynchronous clock crosses the block boundary.
 
-The port budgets count from the clock arrival at a reference register, one whose arrival is the mean of its clock's registers. The views name it and give its early and late arrival for each corner (``mrigal_slc_arrival.txt``), which the parent must add to the budgets when it times the boundary. On the signed-off base of release 1.2 (runs/route-08, the project's clock check on the final database) the mean register arrival is:
+The port budgets count from the clock arrival at a reference register, one whose arrival is the mean of its clock's registers. The views name it and give its early and late arrival for each corner (``mrigal_slc_arrival.txt``), which the parent must add to the budgets when it times the boundary. On the base laid out with the mends (runs/route-09, the project's clock check on the final database) the mean register arrival is:
 
 .. list-table::
    :header-rows: 1
@@ -34,17 +34,17 @@ The port budgets count from the clock arrival at a reference register, one whose
    * - Clock
      - SS
      - FF
-   * - ``clk`` (10,193 registers, the 54 spare flops among them)
-     - 387.6 ps
-     - 233.6 ps
+   * - ``clk`` (10,196 registers, the 53 spare flops among them)
+     - 405.1 ps
+     - 242.7 ps
    * - ``cfg_clk`` (245 registers)
-     - 395.2 ps
-     - 231.9 ps
+     - 407.6 ps
+     - 235.5 ps
    * - SRAM clock pins (20)
-     - 421.7 ps
-     - 265.4 ps
+     - 439.6 ps
+     - 274.6 ps
 
-The specification matches ``cfg_clk`` to ``clk`` within 20 ps. On the signed-off base ``cfg_clk`` reaches its registers 7.5 ps after ``clk`` at SS and 1.7 ps before it at FF (runs/route-08).
+The specification matches ``cfg_clk`` to ``clk`` within 20 ps. On the base ``cfg_clk`` reaches its registers 2.5 ps after ``clk`` at SS and 7.2 ps before it at FF (runs/route-09).
 
 Resets
 ------
@@ -79,7 +79,7 @@ Test
 Spare cells
 -----------
 
-From release 1.2 the base contains 54 clusters of spare cells (runs/route-07, runs/route-08), placed over the whole standard-cell area, so that a functional fix can be made in the metal layers alone. Every logic cell has a spare gate of each kind within 20 um.
+The base contains 53 clusters of spare cells (runs/route-07, runs/route-09), placed over the whole standard-cell area, so that a functional fix can be made in the metal layers alone. Every logic cell has a spare gate of each kind within 20 um.
 
 .. list-table::
    :header-rows: 1
@@ -89,22 +89,22 @@ From release 1.2 the base contains 54 clusters of spare cells (runs/route-07, ru
      - Count
    * - ``nand2``, ``nor2``
      - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
-     - 108 each
+     - 106 each
    * - ``aoi21``, ``aoi22``, ``oai21``, ``oai22``
      - ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1`` (LVT)
-     - 54 each
+     - 53 each
    * - ``xor2``, ``xnor2``
      - ``XOR2x2``, ``XNOR2x2`` (LVT)
-     - 54 each
+     - 53 each
    * - ``ao22``
      - ``AO22x1_ASAP7_75t_L``, a 2:1 mux with a spare inverter on its select
-     - 108
+     - 106
    * - ``inv2``, ``inv4``, ``buf4``
      - ``INVx2``, ``INVx4``, ``BUFx4`` (LVT)
-     - 108, 54, 54
+     - 106, 53, 53
    * - ``flop``
      - ``SDFHx1_ASAP7_75t_L``
-     - 54
+     - 53
 
 The spares' inputs are tied to ``TIEHIx1`` and ``TIELOx1`` cells of their own cluster (``spare_tie_*``) and their outputs are open, so they draw only leakage and have no timing paths. They are dont_touch in the database.
 
@@ -132,7 +132,7 @@ The views contain ``mrigal_slc_spares.txt``, written from the final database by 
 Spares used
 ~~~~~~~~~~~
 
-The metal fix (``mrigal_slc_metal_eco``) uses spares of cluster 1, the cluster nearest to the AXI slave's response logic, and leaves the rest as they are. Its own spare list marks them ``used``. In its trial layout (runs/metal-01) they were:
+The metal fix (``mrigal_slc_metal_eco``) uses spares of cluster 1, the cluster nearest to the AXI slave's response logic, and leaves the rest as they are. Its own spare list marks them ``used``. In its trial layout on the base of release 1.2 (runs/metal-01) they were:
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ The metal fix (``mrigal_slc_metal_eco``) uses spares of cluster 1, the cluster n
    * - ``spare_c1_ao22_1``
      - the decode joined to the read error of ``RRESP``, one input on the cluster's tie-high net
 
-That leaves 106 ``nand2``, 106 ``nor2``, 53 ``aoi21``, 107 ``ao22`` and every spare of the other kinds, with the 54 spare flops, for later fixes of the same base layers.
+That left the other spares of that base, its 54 spare flops among them, for later fixes of the same base layers. The fix has not yet been laid out on the base with the mends.
 
 Spare flops
 ~~~~~~~~~~~

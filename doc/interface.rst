@@ -399,7 +399,7 @@ The node-return stages are in neither reset. ``node_out`` equals ``node_in`` of 
 Scan
 ----
 
-With ``scan_mode`` high the reset synchronisers are bypassed and the macros are not written. With ``scan_en`` high every functional flop but the four reset synchroniser stages shifts from ``scan_in[k]`` to ``scan_out[k]`` along chain k. The synchroniser stages and the 54 spare flops are on no chain. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``cfg_clk``. Both inputs must be 0 in functional use.
+With ``scan_mode`` high the reset synchronisers are bypassed and the macros are not written. With ``scan_en`` high every functional flop but the four reset synchroniser stages shifts from ``scan_in[k]`` to ``scan_out[k]`` along chain k. The synchroniser stages and the 53 spare flops are on no chain. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``cfg_clk``. Both inputs must be 0 in functional use.
 
 Reordering revision
 -------------------

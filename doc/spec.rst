@@ -224,7 +224,7 @@ The specification's static drop limit of 2% per rail covers the whole path from 
 Test
 ----
 
-Every functional flop but the four reset synchroniser stages is a scan flop. There are 16 chains, 15 on ``clk`` and one on ``cfg_clk``, so no chain crosses clocks. ``scan_mode`` bypasses the reset synchronisers and blocks macro writes during shift. The 54 spare flops are scan flops with ``D``, ``SI`` and ``SE`` tied low. They are on no chain, and a spare flop joins one only when a fix uses it. The four flops of the reordering change join existing clock leaves and scan chains.
+Every functional flop but the four reset synchroniser stages is a scan flop. There are 16 chains, 15 on ``clk`` and one on ``cfg_clk``, so no chain crosses clocks. ``scan_mode`` bypasses the reset synchronisers and blocks macro writes during shift. The 53 spare flops are scan flops with ``D``, ``SI`` and ``SE`` tied low. They are on no chain, and a spare flop joins one only when a fix uses it. The four flops of the reordering change join existing clock leaves and scan chains.
 
 Reordering revision
 -------------------
