@@ -274,9 +274,9 @@ Routing
 
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity adjustments of 0.5 on M2, 0.3 on M3 and M4 and 0.2 above. Setup is not repaired at this stage, because setup repair made no progress with every move routed again (runs/route-01). Hold is repaired on the global-route parasitics, incrementally routed, so that few misses reach the routed database. The reset inputs reach only the synchroniser stages' set pins, whose removal is not checked, so ``reset_hold_pins`` is empty and no delay cell goes in front of them. The rest is repaired to a margin of 14 ps, the hold ECO's 10 ps plus 4 ps for the spread between the global-route estimate and the extracted wires, and a delay cell is taken only where setup keeps 100 ps, about an HB4's delay at SS, because with no setup margin hold repair put one on the ``xlt_ready`` load tree where setup had less than the cell's delay (runs/route-05). On the databases of runs/route-06, hold at FF fell from the global-route estimate to the extracted wires by 4.9 ps at the first percentile of endpoints (median 0.4 ps), and a 14 ps margin would have left 4 endpoints short of 10 ps once extracted (runs/hold-02). The guides are then written for the detailed router, which runs on the same layers. Its log gives the markers of each iteration by type and layer, and the router writes a DRC report after every iteration (``-drc_report_iter_step 1``, as ``route_drc.rpt-<n>.rpt``), which ``scripts/drc_markers.py`` summarises by type, layer and 25 um bin, with the share that stands where a marker of the iteration before stood. In route-08 the markers after iterations 1 and 2 stood over the whole logic area, roughly in proportion to its cell density, and moved from one iteration to the next; the six that outlived iteration 3 (three iterations, then a stubborn-tiles iteration of about six minutes) each touched or stood within 40 nm of the M3 pad (100 x 28 nm) of a supply via stack from the rails up to the M5 straps (runs/route-08). No change has been made at either cause.
 
-The post-route stage (``route_repair.tcl``) places the fillers, writes the database, then extracts the routed wires and reports timing for both corners. The database is written first because extraction drops the router's patch metal from the database in memory, which left thousands of opens and shorts in runs/signoff-03. The hold ECO (``route_eco.tcl``) starts from that database in a new session and reads the extracted parasitics for both corners. Before any repair it matches ``cfg_clk`` to ``clk`` again on the extracted wires (``clock_rematch.tcl``), because the tree stage matches the two on the placement estimate, and once extracted ``cfg_clk`` reached its registers 22.3 ps after ``clk`` at SS against the specification's 20 ps (runs/route-05). The ``BUFx4`` delay buffers at the ``cfg_clk`` port are swapped to their SLVT twins one at a time, from the port inwards, until the mean arrivals at SS lie within 10 ps, half the tolerance. A swap keeps footprint and pins, so the wires and their parasitics stay valid, and the hold repair that follows sees the new arrival. The stage then repairs the hold misses left on the extracted wires with a 10 ps margin, in the same way as at global route, and legalises only the new cells, the others being locked.
+The post-route stage (``route_repair.tcl``) places the fillers, writes the database, then extracts the routed wires and reports timing for both corners. The database is written first because extraction drops the router's patch metal from the database in memory, which left thousands of opens and shorts in runs/signoff-03. The hold ECO (``route_eco.tcl``) starts from that database in a new session and reads the extracted parasitics for both corners. Before any repair it matches ``cfg_clk`` to ``clk`` again on the extracted wires (``clock_rematch.tcl``), because the tree stage matches the two on the placement estimate, and once extracted ``cfg_clk`` reached its registers 22.3 ps after ``clk`` at SS against the specification's 20 ps (runs/route-05). The ``BUFx4`` delay buffers at the ``cfg_clk`` port are swapped to their SLVT twins one at a time, from the port inwards, until the mean arrivals at SS lie within 10 ps, half the tolerance. A swap keeps footprint and pins, so the wires and their parasitics stay valid, and the hold repair that follows sees the new arrival. The stage then repairs slew and capacitance on the extracted wires with 10% margins (``repair_design``; a valid-clear buffer tree of the base of route-09 had 379 ps of slew at FF after the first route), and then the hold misses left with a 10 ps margin, in the same way as at global route, and legalises only the new cells, the others being locked.
 
-The hold ECO routes only what it changed. The wires of every net on a new or changed cell are removed, and ``route_passes.tcl`` routes the change in passes of 10 iterations, up to 3, each in a session of its own (``route_pass.tcl``) that starts from the placed change. A pass lifts the non-default rule of every kept net before it routes and puts the rules back before it writes the database, so the router judges the kept wires by the rules they were routed to. With the rule in place the kept wires of the 184 clock nets that carry the tree's rule read as spacing markers against the rails on M1 and M2, because the first route had left them at pin-access spacing where they meet their pins, and until release 1.2 every pass removed those wires and routed the clock nets again (runs/eco-04). When a pass holds nets as fixed wiring (below), a pass that ends clean is checked again by the router's own DRC (``drt::check_drc``) in a session of its own on the written database, over the area of the nets it routed (``route_check.tcl``), and a marker between two nets there fails the pass unless the same check reports it on the placed change before the first pass. The check reports markers that the signed-off base has and the sign-off does not fail (45 in the revision's area, runs/eco-05), hence the comparison. With nothing held the router judges every rule itself, and the check is not run, because over the revision's area it took 30 GB. With the rules lifted, the base's hold ECO routes its two delay cells in one pass with no marker after the first iteration, in 16.7 minutes for the stage against 52.4 in release 1.2, and routes no net again besides the four of its change (runs/eco-05). A pass that fails names the nets of its DRC markers and of any pin without an access point (DRT-1231), and the next pass routes those again too, clock nets aside. Each failed pass keeps its DRC report (``*_drc_pass_<n>.rpt``). A pass is clean only if its session ended normally, wrote its database and a DRC report, the report holds no marker and the check passed. A router that stops (DRT-1231, say) writes no report, and its pass counts as failed, which ``make route-pass-test`` shows on recorded cases. If no pass is clean, every signal wire is removed and the whole block is detailed-routed again from the guides. The stage's log and ``route_eco.txt`` say which route ran, with the endpoint and delay-cell counts of the repair. If the repair changes no cell, nothing is routed. ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find and no diodes are inserted. Decap and filler cells fill the rows after detailed routing.
+The hold ECO routes only what it changed. The wires of every net on a new or changed cell are removed, and ``route_passes.tcl`` routes the change in passes of 10 iterations, up to 6, each in a session of its own (``route_pass.tcl``) that starts from the placed change. A pass lifts the non-default rule of every kept net before it routes and puts the rules back before it writes the database, so the router judges the kept wires by the rules they were routed to. With the rule in place the kept wires of the 184 clock nets that carry the tree's rule read as spacing markers against the rails on M1 and M2, because the first route had left them at pin-access spacing where they meet their pins, and until release 1.2 every pass removed those wires and routed the clock nets again (runs/eco-04). When a pass holds nets as fixed wiring (below), a pass that ends clean is checked again by the router's own DRC (``drt::check_drc``) in a session of its own on the written database, over the area of the nets it routed (``route_check.tcl``), and a marker between two nets there fails the pass unless the same check reports it on the placed change before the first pass. The check reports markers that the signed-off base has and the sign-off does not fail (45 in the revision's area, runs/eco-05), hence the comparison. With nothing held the router judges every rule itself, and the check is not run, because over the revision's area it took 30 GB. With the rules lifted, the base's hold ECO routes its two delay cells in one pass with no marker after the first iteration, in 16.7 minutes for the stage against 52.4 in release 1.2, and routes no net again besides the four of its change (runs/eco-05). A pass that fails names the nets of its DRC markers and of any pin without an access point (DRT-1231), and the next pass routes those again too, clock nets aside. Each failed pass keeps its DRC report (``*_drc_pass_<n>.rpt``). A pass is clean only if its session ended normally, wrote its database and a DRC report, the report holds no marker and the check passed. A router that stops (DRT-1231, say) writes no report, and its pass counts as failed, which ``make route-pass-test`` shows on recorded cases. If no pass is clean, every signal wire is removed and the whole block is detailed-routed again from the guides. The stage's log and ``route_eco.txt`` say which route ran, with the endpoint and delay-cell counts of the repair. If the repair changes no cell, nothing is routed. ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find and no diodes are inserted. Decap and filler cells fill the rows after detailed routing.
 
 Holding the kept nets as fixed special wiring was tried first and is kept as a mode of ``route_pass.tcl`` (``ROUTE_PASS_HOLD``). With every net held the hold ECO routed in 9 seconds, but the router does not judge corner spacing against special wiring, and the metal fix's sign-off found four such markers; with only the clock nets held, the revision's first iteration left thousands of markers (runs/eco-05).
 

@@ -77,7 +77,7 @@ The first ECO attempt, without that repair, was stopped in its third pass. Its s
 Pins without access points
 --------------------------
 
-Each of the first three passes of the hold ECO stopped in pin access with ``DRT-1231`` on a flop pin of a net the change did not touch (``g_entry[1].static_q[15]_reg/D``, ``g_entry[7].word_q[11]_reg/SE``, ``install_tag_word[31]_reg/SE``). Each pass adds the named pin's net and starts again, about 6 minutes each, so the stage now allows six passes. The fourth routed clean (300, 32, 12, 0 markers), with 3 nets routed again besides the change's 276. The three failed passes cost about 20 minutes.
+Each of the first three passes of the hold ECO stopped in pin access with ``DRT-1231`` on a flop pin of a net the change did not touch (``g_entry[1].static_q[15]_reg/D``, ``g_entry[7].word_q[11]_reg/SE``, ``install_tag_word[31]_reg/SE``). Each pass adds the named pin's net and starts again, about 6 minutes each, so the stage now allows six passes (``route_eco_passes``; route-09 ran with the same limit set in ``flow/settings/route_eco_repair.tcl``, where it stood at commit 1ffcd64). The fourth routed clean (300, 32, 12, 0 markers), with 3 nets routed again besides the change's 276. The three failed passes cost about 20 minutes.
 
 Not run here
 ------------

@@ -112,7 +112,7 @@ if {!$changed} {
   global_connect
   set placed ${output_root}_placed.odb
   write_db $placed
-  lassign [route_in_passes $placed $::env(FLOW_OUTPUT) {} $route_eco_iterations $route_eco_pass_limit \
+  lassign [route_in_passes $placed $::env(FLOW_OUTPUT) {} $route_eco_iterations $route_eco_passes \
     $reports ${output_root}_incremental] outcome passes reroute lines
   foreach line $lines {
     puts $report "incremental $line"

@@ -117,6 +117,11 @@ proc shifts {type rf pin clock} {
       set shift [expr {-[figure $::nominal $pin drive_max_rise]}]
       return [list $shift $shift]
     }
+    combinational {
+      # Only a reset's assertion reaches an output without a clock (through the synchronisers' set arcs), and
+      # the parent does not time it against a clock, so the arc stays as the tool writes it.
+      return [list 0 0]
+    }
   }
   error "no shift for timing type $type on $pin"
 }

@@ -12,6 +12,7 @@ set reset_delay_cell HB4xp67_ASAP7_75t_L
 set reset_delay_max 8
 # the SLVT twin of the cfg_clk delay buffer, for the match on extracted wires (flow/scripts/clock_rematch.tcl)
 set match_fast_buffer BUFx4_ASAP7_75t_SL
-# The change is routed on the kept wires in passes, as in the revision's layout stage (eco_incremental_iterations)
+# The change is routed on the kept wires in passes, as in the revision's layout stage (eco_incremental_iterations).
+# A pass that stops on a pin without access points adds that pin's net and starts again, so the stage allows six.
 set route_eco_iterations 10
-set route_eco_passes 3
+set route_eco_passes 6

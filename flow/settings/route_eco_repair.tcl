@@ -4,5 +4,3 @@
 # extraction.
 set route_slew_margin 10
 set route_cap_margin 10
-# A pass that stops on a pin without access points adds that pin's net and starts again, so the stage allows six.
-set route_eco_pass_limit 6
