@@ -92,7 +92,9 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
   set_false_path -hold -from [get_ports rst_n] -to [get_cells *u_main_reset_sync*stage*]
 } else {
   set_input_delay -clock clk 0 [get_ports rst_n]
-  # asynchronous in functional mode, so no hold check
+  # Asynchronous in functional mode, so its paths are bounded to one clk cycle from the pin rather than timed
+  # against clk, and have no hold check.
+  set_max_delay 1111 -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 }
 
@@ -124,6 +126,7 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
   set_false_path -hold -from [get_ports cfg_rst_n] -to [get_cells *u_cfg_reset_sync*stage*]
 } else {
   set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
-  # asynchronous in functional mode, so no hold check
+  # asynchronous in functional mode, bounded to one cfg_clk cycle from the pin as for rst_n, and no hold check
+  set_max_delay 2222 -from [get_ports cfg_rst_n]
   set_false_path -hold -from [get_ports cfg_rst_n]
 }
