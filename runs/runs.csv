@@ -41,3 +41,5 @@ metal-01,"access-error fix on release 1.2's base: 6 spares of cluster 1, 0 cells
 metal-01b,"the access-error fix laid out again with the rules lifted on the base whose hold ECO routed clean in one pass (4 own nets, no clock net); the fix routed clean in one pass, 0 cells changed, 20 own and 3 other nets, no clock net; not signed off",+14.86 (flow),0,+11.21 (flow),0,0 (router),,56.3,runs/metal-01.rst
 phase-01,timing study of a 50 ps phase tolerance between clk and cfg_clk on the flow's 5_2_cts and 6_grt databases of the present design; no layout written; about 230 more hold delay cells at the tree stage,+19.0 (6_grt SS),0,-35.2 (6_grt FF between the clocks; repaired in the next layout),,,,,runs/phase-01.rst
 bench-03,"directed tests of the replacement race, the parity clear and reset entry: fail on d54f7f8, pass on 050a52c with bench 16/16, mutants 30/30 and 20/20, lines 100%, branches 98.5%",,,,,,,,runs/bench-03.rst
+route-09,"the base laid out anew with the race and reset-entry mends and the 50 ps cfg_clk phase tolerance: first route 108.6 minutes, hold ECO with slew repair (29 pins) and 132 delay cells, clean after 4 passes",+17.21 (flow),0,+8.40 (flow),0,0,17422,56.1,runs/route-09.rst
+signoff-07,"sign-off command on route-09: 25 checks pass, sdc, constrained and exceptions fail on the reset inputs' constraints, corrected after the run",+20.6 (sign-off),0,+10.0 (sign-off FF),0,0,,56.1,runs/signoff-07.rst
