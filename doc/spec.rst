@@ -219,7 +219,7 @@ The grid has M1 rails, M5 and M6 straps, wide M7 straps outside the node-return 
 
 The feed points for the static drop analysis are the M9 supply straps along their whole length. The block is placed flat in the ray-tracing unit, whose own M9 mesh continues over the block at the same 21.6 um pitch, so each strap of the block is a strap of the parent grid and is held at the parent's voltage along its length. The sign-off configuration therefore names no separate sources and feeds each net over its block pins.
 
-The specification's static drop limit of 2% per rail covers the whole path from the parent's bumps to the cell and macro pins, because the parent's drop down to M9 adds to the block's drop from the M9 straps down. The block's share is 1.5% of the rail on each net, and the parent keeps the rest. Each level's sign-off configuration holds the block's drop to that share (``ir_drop_pct`` at most 1.5).
+The specification's static drop limit of 2% per rail covers the whole path from the parent's bumps to the cell and macro pins, because the parent's drop down to M9 adds to the block's drop from the M9 straps down. The block's share is 1.5% of the rail on each net, and the parent keeps the rest. The locked sign-off limits of the base, which both revisions' configurations include, hold the block's drop to that share (``ir_drop_pct = 1.5`` under ``[limits]``).
 
 Test
 ----

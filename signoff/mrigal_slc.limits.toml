@@ -3,7 +3,8 @@ kit = "asap7"
 cells = 96000
 
 [limits]
-ir_drop_pct = 2
+# the block's share of the 2% static drop per rail; the parent keeps the other 0.5%
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"

@@ -65,11 +65,6 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronisers so that the tester drives the resets directly"
 
-# the block's share of the 2% static drop per rail, the rest being the parent's
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.5
-
 [power]
 mode = "func"
 workload = "test=workload"

@@ -85,11 +85,6 @@ max = 400
 figure = "cells_removed"
 max = 0
 
-# the block's share of the 2% static drop per rail, the rest being the parent's
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.5
-
 [power]
 mode = "func"
 workload = "test=workload"

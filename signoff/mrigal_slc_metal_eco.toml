@@ -88,11 +88,6 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the block's share of the 2% static drop per rail, the rest being the parent's
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.5
-
 [power]
 mode = "func"
 workload = "test=workload"

@@ -23,7 +23,7 @@ On main now:
 - The base (runs/route-09, runs/signoff-07): the flow gave +17.21 ps of setup and +8.40 ps of hold. The sign-off command's full run on the final layout passed 25 checks, among them slack (setup +20.6 ps at SS, hold +10.0 ps at FF), electrical, clocks, IR drop (1.14% and 1.16%), DRC, LVS, routing, equivalence, rtl, gatesim, bench, mutants and coverage. It failed sdc, constrained and exceptions on the constraints of the reset inputs, which were then corrected (b06c56d); on the same layout with the corrected constraints slack and corners passed again, but that run's sdc, constrained and exceptions checks, which wait for the clock analysis, had not finished when this commit was made (on the placed database they pass). The base therefore has no single sign-off run with SIGNOFF PASS yet. The project's flow, Vt, clock, scan shift, four-state, hold ECO count (no clock net routed again), digest and views checks pass on it.
 - Mends: the install's touch comes first when a hit and an install of one set fall on one edge; the parity clear leaves every way installed into the record's set since its read; both reset synchronisers are set asynchronously by their reset input (`DFFASRHQNx1`, off the scan chains) and release in two edges, and every handshake of a domain is masked by its synchronised reset. The directed runs `replacement_race`, `parity_clear_race` and `reset_entry` fail on the RTL of release 1.2 and pass on main. At the three levels the bench passes 16 of 16 items, mutants 30 of 30 and 20 of 20, coverage 100% of lines and 98.5% of branches (runs/bench-03). The restructuring proof's reference is now cd24f83, the first RTL with the mends that passes the bench.
 - Phase tolerance: the block is timed for up to 50 ps between the `cfg_clk` and `clk` pins in either direction, as inter-clock uncertainty of 85 ps for setup and 58 ps for hold on the paths between the two clocks (runs/phase-01, doc/integration.rst).
-- Static drop: the block's share is 1.5% per rail, the parent's 0.5%. The sign-off command refuses `ir_drop_pct` under `[limits]` in a configuration that includes the locked limits ("already set, to another value, by an included file"), although its help says that `[limits]` can tighten a bar, so each level's configuration holds the figure as a goal (`ir_drop_pct` at most 1.5) instead. This is a fault of the command's configuration reader and is listed as open.
+- Static drop: the block's share is 1.5% per rail, the parent's 0.5%. The locked sign-off limits of the base, which both revisions include, hold every level to it (`ir_drop_pct = 1.5` under `[limits]`).
 - Macros and supply held: `make eco-macro-supply-check` and `make metal-macro-supply-check` compare each revision's macros (name, master, place, orientation) and every shape and via of its supply nets on every layer with the base's final database, in the revisions' sign-off. `make macro-supply-test` (in CI) shows the check failing on a macro moved or flipped, a supply via removed, a strap or rail changed, a missing database and one without macros or supply wiring. It has not yet run on a revision's layout.
 - Base layers held: `make base-digest-check` compares the base's sorted instance list (name, cell, place, orientation) with `flow/base_layers.sha256`, now taken from the base of route-09 (134,463 instances). `make base-digest-test` (in CI) shows it failing on a cell moved, flipped, resized or removed.
 - ECO routes: a pass lifts the non-default rule of every kept net for the route and puts it back after it, so the 184 clock nets of the tree are not removed and routed again (runs/eco-05). The ECO count (`make route-eco-count`, `make eco-count`, `make metal-count`) reports the nets routed again as clock, the change's own and other, and fails on a clock net routed again unless it only gained the clock pins of new flops.
@@ -33,7 +33,6 @@ Open:
 - A sign-off run of the base with SIGNOFF PASS: the full run failed sdc, constrained and exceptions before the reset inputs' constraints were corrected, and the rerun of those checks on the final layout did not finish (runs/signoff-07).
 - The reordering revision and the metal fix are not laid out or signed off on the new base, so no level but the base has been judged since the mends; their ECO counts, freeze checks, scan, clock and four-state checks and views wait for those layouts. The revision's route pass routed two gated clock leaves again in its last trial (runs/eco-05), so its ECO count failed there.
 - One clean `make signoff` of the three levels from an empty build folder as one invocation, and `make release` on its build. The base of route-09 was built stage by stage, with the hold ECO run twice (runs/route-09).
-- The sign-off command refuses a tighter `ir_drop_pct` under `[limits]` (above); the goal stands in.
 - The first detailed route (109 minutes here) and the hold ECO's passes that stop on pins without access points (three in route-09) are not shortened yet.
 - Spare flops on `cfg_clk` stay deferred (doc/design_review.rst, R4).
 
