@@ -7,19 +7,19 @@ mrigal_slc,bench_hit_phase_start_ns,4206
 mrigal_slc,bench_hit_throughput_pct,100
 mrigal_slc,bench_install_hit_rate_pct,100
 mrigal_slc,bench_tracker_busy_hit_rate_pct,100
-mrigal_slc,cell_area_um2,8804.73
+mrigal_slc,cell_area_um2,8738.01
 mrigal_slc,core_area_um2,31046.1
 mrigal_slc,die_area_um2,33148
-mrigal_slc,excepted_endpoints,4
-mrigal_slc,exceptions,8
-mrigal_slc,hold_slack_ns,0.011304
-mrigal_slc,max_delays_ns,0.555
+mrigal_slc,excepted_endpoints,10546
+mrigal_slc,exceptions,12
+mrigal_slc,hold_slack_ns,0.009978
+mrigal_slc,max_delays_ns,3.888
 mrigal_slc,period_ns,1.111
-mrigal_slc,power_mw,97.3299
-mrigal_slc,setup_slack_ns,0.014856
-mrigal_slc,synth_cells,47840
-mrigal_slc,timed_endpoints,45308
-mrigal_slc,wire_length_um,562761
+mrigal_slc,power_mw,97.3251
+mrigal_slc,setup_slack_ns,0.020631
+mrigal_slc,synth_cells,47360
+mrigal_slc,timed_endpoints,45324
+mrigal_slc,wire_length_um,558813
 mrigal_slc_eco,bench_cycles,11559
 mrigal_slc_eco,bench_desc_commit_cycles_max,5
 mrigal_slc_eco,bench_hit_latency_cycles,6
