@@ -1,5 +1,5 @@
-# Instances of the base with their masters, locations and orientations, against those of release 1.2, so that a
-# metal-only fix is seen to keep its base layers. Neither target names its database as a prerequisite, so that the
+# Instances of the base with their masters, locations and orientations, against the reference taken from the
+# base's final database (flow/base_layers.sha256), so that a metal-only fix is seen to keep its base layers. Neither target names its database as a prerequisite, so that the
 # check never starts a stage of the flow. A missing database fails the check.
 DIGEST_INPUT ?= $(FLOW_DIR)/6_final.odb
 DIGEST_REFERENCE ?= flow/base_layers.sha256

@@ -44,3 +44,4 @@ bench-03,"directed tests of the replacement race, the parity clear and reset ent
 route-09,"the base laid out anew with the race and reset-entry mends and the 50 ps cfg_clk phase tolerance: first route 108.6 minutes, hold ECO with slew repair (29 pins) and 132 delay cells, clean after 4 passes",+17.21 (flow),0,+8.40 (flow),0,0,17422,56.1,runs/route-09.rst
 signoff-07,"sign-off command on route-09: 25 checks pass, sdc, constrained and exceptions fail on the reset inputs' constraints, corrected after the run",+20.6 (sign-off),0,+10.0 (sign-off FF),0,0,,56.1,runs/signoff-07.rst
 signoff-08,"sign-off command on route-09 with the corrected reset constraints and the 1.5% static drop limit: SIGNOFF PASS, 28 checks",+20.6 (sign-off),0,+10.0 (sign-off FF),0,0,,56.1,runs/signoff-08.rst
+eco-06,"reordering revision on route-09: 150 cells added and 3 resized, routed clean in one pass (285 nets, 31 min), one clock net routed again (the leaf of the new flops); SIGNOFF PASS, 29 checks, and every project check",+9.2 (sign-off),0,+7.8 (sign-off FF),0,0,,56.2,runs/eco-06.rst

@@ -28,16 +28,16 @@ mrigal_slc_eco,bench_hit_phase_start_ns,4206
 mrigal_slc_eco,bench_hit_throughput_pct,100
 mrigal_slc_eco,bench_install_hit_rate_pct,100
 mrigal_slc_eco,bench_tracker_busy_hit_rate_pct,100
-mrigal_slc_eco,cell_area_um2,8826.08
+mrigal_slc_eco,cell_area_um2,8759.45
 mrigal_slc_eco,core_area_um2,31046.1
 mrigal_slc_eco,die_area_um2,33148
-mrigal_slc_eco,excepted_endpoints,4
-mrigal_slc_eco,exceptions,8
-mrigal_slc_eco,hold_slack_ns,0.011279
-mrigal_slc_eco,max_delays_ns,0.555
+mrigal_slc_eco,excepted_endpoints,10546
+mrigal_slc_eco,exceptions,12
+mrigal_slc_eco,hold_slack_ns,0.00781
+mrigal_slc_eco,max_delays_ns,3.888
 mrigal_slc_eco,period_ns,1.111
-mrigal_slc_eco,power_mw,97.4275
-mrigal_slc_eco,setup_slack_ns,0.014689
-mrigal_slc_eco,synth_cells,48051
-mrigal_slc_eco,timed_endpoints,45324
-mrigal_slc_eco,wire_length_um,567760
+mrigal_slc_eco,power_mw,97.4209
+mrigal_slc_eco,setup_slack_ns,0.00915
+mrigal_slc_eco,synth_cells,47582
+mrigal_slc_eco,timed_endpoints,45340
+mrigal_slc_eco,wire_length_um,563730
