@@ -287,7 +287,7 @@ The final stage writes the database, the DEF and the netlist before any parasiti
 Reordering ECO
 --------------
 
-The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. The wires of the change's nets are removed (275 nets), and the change is routed on the kept wires with their rules lifted, in the passes of the hold ECO (``eco_incremental_iterations``, 10 iterations, up to ``eco_incremental_passes``, 3); if no pass routes clean, every signal net is routed again from the guides. Until release 1.2 each pass also removed the wires of the 184 clock nets with the tree's non-default rule, and the changed leaf's arrival moved with its rerouted neighbours (488.0 to 546.7 ps at SS in the base of route-08, 495.2 to 556.3 ps in its revision, runs/eco-05). On the signed-off base of release 1.1 the first such pass stopped in its third iteration on DRT-1231 at the D pin of ``u_core.u_tracker.g_entry[0].address_q[10]_reg``, and the second routed clean; the two took 83 minutes at 14 threads (runs/eco-02, runs/eco-04), and on the base of release 1.2 one pass took 50 minutes (runs/route-08). The stage holds setup through the change to the start's worst slack on the placement estimate, which since release 1.2 is the design's own: on the base of route-08 the change placed left 19.4 ps against the start's 40.1 ps, and one resize brought it back to 40.1 ps. In release 1.1 that worst slack was the reset max-delay paths' artefact of the scan-free constraints (-100.9 ps), so the target fell to 0 and nothing was resized, and once routed and extracted the change missed by 12.1 ps at SS after the route from the guides (runs/eco-02) and by 7.6 ps after the incremental route (runs/eco-04). A second stage, ``flow/scripts/eco_vt.tcl`` (``make eco-vt``, settings in ``flow/settings/eco_vt.tcl``), extracts the routed database and, if a path of the ``clk`` or ``cfg_clk`` groups is then short of 10 ps at SS, swaps the new cells and the base's combinational cells on it (clock and hold delay cells aside) to their SLVT twins; it made 39 swaps in release 1.1 and none in route-08, where the change had +25.4 ps at SS once extracted. A swap keeps footprint and pins, so no wire changes and no cell moves; each swapped cell of the base counts as resized. The stage fails if setup at SS or hold at either corner is then negative. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01) or if a clock net other than the leaf that gains the four flops is routed again.
+The reordering revision is made on the signed-off routed database of the base by ``flow/scripts/eco_layout.tcl`` (``make eco``, settings in ``flow/settings/eco.tcl``), into ``build/eco/flow/``. ``scripts/eco_synth.sh`` synthesises a patched copy of the RTL with the base settings, for the equivalence check of the sign-off. The stage finds the hold match's cells by name and adds the compares of identifier bits 12:9 and the four ``newest_tag_low`` flops with database commands. The flops take the clock leaf of the newest-miss bank and set flops and join scan chain 9 next to them. Only the new cells are legalised, with every other cell locked, and only new cells and cells on the new paths are resized. Hold is repaired with delay cells in front of the new cells. The wires of the change's nets are removed (285 nets on the base of route-09), and the change is routed on the kept wires with their rules lifted, in the passes of the hold ECO (``eco_incremental_iterations``, 10 iterations, up to ``eco_incremental_passes``, 3); if no pass routes clean, every signal net is routed again from the guides. Until release 1.2 each pass also removed the wires of the 184 clock nets with the tree's non-default rule, and the changed leaf's arrival moved with its rerouted neighbours (488.0 to 546.7 ps at SS in the base of route-08, 495.2 to 556.3 ps in its revision, runs/eco-05). On the signed-off base of release 1.1 the first such pass stopped in its third iteration on DRT-1231 at the D pin of ``u_core.u_tracker.g_entry[0].address_q[10]_reg``, and the second routed clean; the two took 83 minutes at 14 threads (runs/eco-02, runs/eco-04), and on the base of release 1.2 one pass took 50 minutes (runs/route-08). On the base of route-09 the one pass, with the rules lifted, routed clean after five iterations (1,654, 107, 72, 1, 1 and 0 markers) in 31 minutes, and only the leaf that gains the flops was routed again (runs/eco-06). The count fails the stage's result where the router has routed another clock net again: it did so for two gated leaves on the base of release 1.2 (runs/eco-05), because with nothing held the router rips up and routes again every net of a marker's worker, clock nets too. The stage holds setup through the change to the start's worst slack on the placement estimate, which since release 1.2 is the design's own: on the base of route-08 the change placed left 19.4 ps against the start's 40.1 ps, and one resize brought it back to 40.1 ps. In release 1.1 that worst slack was the reset max-delay paths' artefact of the scan-free constraints (-100.9 ps), so the target fell to 0 and nothing was resized, and once routed and extracted the change missed by 12.1 ps at SS after the route from the guides (runs/eco-02) and by 7.6 ps after the incremental route (runs/eco-04). A second stage, ``flow/scripts/eco_vt.tcl`` (``make eco-vt``, settings in ``flow/settings/eco_vt.tcl``), extracts the routed database and, if a path of the ``clk`` or ``cfg_clk`` groups is then short of 10 ps at SS, swaps the new cells and the base's combinational cells on it (clock and hold delay cells aside) to their SLVT twins; it made 39 swaps in release 1.1 and none in route-08, where the change had +25.4 ps at SS once extracted, nor on the base of route-09 (+9.1 ps, runs/eco-06). A swap keeps footprint and pins, so no wire changes and no cell moves; each swapped cell of the base counts as resized. The stage fails if setup at SS or hold at either corner is then negative. ``scripts/eco_count.tcl`` counts added, removed, resized and moved cells between the two databases against the limit of 400, and fails if a new flop is not on a clock net of the base (runs/eco-01) or if a clock net other than the leaf that gains the four flops is routed again.
 
 Metal-only fix
 --------------
@@ -296,7 +296,7 @@ The access-error fix (level ``mrigal_slc_metal_eco``) is made on the routed data
 
 ``scripts/metal_eco_plan.py`` maps the change onto spare kinds. ``eco/metal/mapping.txt`` gives, for each of the two flops, the new decode as a small network of spare kinds over nets of the base (``write_address[3:0]`` of the slave for writes, the buffered ``axi_araddr[5:2]`` for reads). The planner reads the base's final netlist, the patched netlist and the cell functions of the Liberty files. It takes each input pin of the combinational cells in the flop's next-state cone whose cell reaches no other register or port, and tries the net at that pin ORed with the decode, or ANDed with its inverse. Each try is screened by bit-parallel simulation and then proved against the patched netlist's next state with z3, with registers and ports as free variables. The join gate follows from the form: ``nand2`` of the net's inverse and the inverted decode, or one ``ao22`` (one input tied high) or ``aoi21`` where the decode ends in an AND of two signals. An inverse of the joined net already in the base saves an inverter. The join points are ranked by gate count, then by distance from the flop, and ``METAL_ECO_CHOICE`` picks one (0, the first, by default). The chosen mapping is proved once more as a whole, and the planner writes the gates and connections (``plan.txt``) and its report (``reports/plan.txt``).
 
-On the base of release 1.2 the write side joins the write error (``_01814_``, an input of the ``OR3`` in front of the ``bresp`` flop) through ``nand2`` with its inverse, which the base has, and the read side joins an input of the last ``AND5`` of the read error through ``ao22``. Each side takes three gates, and each has three other proved join points of three or four gates.
+On the base of route-09 (runs/metal-02) the write side joins the write error (``_01807_``, input ``A1`` of the ``AOI21`` in front of the ``bresp`` flop) as an AND with the inverse of the decode, in five gates, because the base has no inverse of that net; its other proved join point also takes five. The read side joins input ``A1`` of the ``OA21`` of the read error (``_01032_``) through ``ao22``, in three gates, and has seven other proved join points of three gates. On the base of release 1.2 each side took three gates (runs/metal-01).
 
 ``flow/scripts/metal_eco.tcl`` then works on the base's final database with its fill in place. Each flop's gates come from the unused spares of the clusters nearest to the cell that takes the join, the nearest cluster first (``metal_eco_cluster_choice`` skips clusters). The spare's inputs are cut from their tie nets and connected, an input tied high in the plan goes to the cluster's tie-high net with the fewest loads, and the output drives a new net named after the gate. Dont_touch is lifted from the spare and the tie net only while they are connected. Every net that gained or lost a pin loses its wires, the global route is updated incrementally, and the passes of the hold ECO route those nets, without placing fill. No cell is added, moved, removed or resized, and no repair runs, so setup and hold rest on the choice of join points and spares. The final stage and the GDS follow as for the other levels. ``make metal-count`` runs the ECO count against the base with a limit of 0 changed cells.
 

@@ -64,7 +64,7 @@ The bus passes the block with a fixed latency of two ``clk`` cycles and is never
 Power
 -----
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, twelve of each, 1.6 um wide at a pitch of 21.6 um, running the full height of the block. They are the feed points: the block's static drop is judged with every strap fed along its length, and the parent grid must continue its M9 mesh over the block on those straps. The specification's static drop limit of 2% per rail is shared between the block and the parent, since their drops add. The parent's own drop from its bumps down to the M9 straps over the block must stay within 0.5% of the rail on each net. On the signed-off base at the workload's power (97.3 mW at TT), the block's drop from M9 down is 1.13% on ``VDD`` and 1.18% on ``VSS``.
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, twelve of each, 1.6 um wide at a pitch of 21.6 um, running the full height of the block. They are the feed points: the block's static drop is judged with every strap fed along its length, and the parent grid must continue its M9 mesh over the block on those straps. The specification's static drop limit of 2% per rail is shared between the block and the parent, since their drops add. The parent's own drop from its bumps down to the M9 straps over the block must stay within 0.5% of the rail on each net. On the base at the workload's power (97.3 mW at TT), the block's drop from M9 down is 1.14% on ``VDD`` and 1.16% on ``VSS`` (runs/signoff-08), within its share of 1.5%.
 
 Configuration
 -------------
@@ -132,23 +132,25 @@ The views contain ``mrigal_slc_spares.txt``, written from the final database by 
 Spares used
 ~~~~~~~~~~~
 
-The metal fix (``mrigal_slc_metal_eco``) uses spares of cluster 1, the cluster nearest to the AXI slave's response logic, and leaves the rest as they are. Its own spare list marks them ``used``. In its trial layout on the base of release 1.2 (runs/metal-01) they were:
+The metal fix (``mrigal_slc_metal_eco``) uses spares of the clusters nearest to the AXI slave's response logic, and leaves the rest as they are. Its own spare list marks them ``used``. On the base with the mends (runs/metal-02) they are:
 
 .. list-table::
    :header-rows: 1
 
    * - Spare
      - Use
-   * - ``spare_c1_nor2_1``, ``spare_c1_aoi21_0``
+   * - ``spare_c1_nor2_0``, ``spare_c1_aoi21_0``
      - read-only decode of the write address
-   * - ``spare_c1_nand2_1``
+   * - ``spare_c1_inv2_0``, ``spare_c1_inv2_1``
+     - the inverse of that decode, and the inverse of the write error's net ``_01807_``, which the base does not have
+   * - ``spare_c1_nor2_1``
      - the decode joined to the write error of ``BRESP``
-   * - ``spare_c1_nand2_0``, ``spare_c1_nor2_0``
+   * - ``spare_c1_nand2_0``, ``spare_c0_nor2_0``
      - decode of word 7 on ``axi_araddr[5:2]``
    * - ``spare_c1_ao22_1``
      - the decode joined to the read error of ``RRESP``, one input on the cluster's tie-high net
 
-That left the other spares of that base, its 54 spare flops among them, for later fixes of the same base layers. The fix has not yet been laid out on the base with the mends.
+That leaves the other 893 spares, the 53 spare flops among them, for later fixes of the same base layers.
 
 Spare flops
 ~~~~~~~~~~~

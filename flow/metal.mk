@@ -107,7 +107,7 @@ metal-signoff: $(METAL_DIR)/1_synth.v $(METAL_DIR)/6_final.gds metal-src
 	status=0; \
 	$(MAKE) $(KEEP_BASE) metal-count metal-scan-check metal-clock-check metal-xcheck || status=1; \
 	$(MAKE) $(KEEP_BASE) flow-check vt-check CHECK_INPUT=$(METAL_DIR)/6_final.odb CHECK_PREREPAIR=$(FLOW_REPORTS)/place_prerepair_area.txt || status=1; \
-	$(MAKE) $(KEEP_BASE) base-digest-check || status=1; \
+	$(MAKE) $(KEEP_BASE) base-digest-check DIGEST_INPUT=$(METAL_DIR)/6_final.odb DIGEST_LIST=$(METAL_REPORTS)/base_instances.txt || status=1; \
 	$(MAKE) $(KEEP_BASE) metal-macro-supply-check || status=1; \
 	$(MAKE) $(KEEP_BASE) metal-views || status=1; \
 	wait $$run || status=1; cat build/signoff_mrigal_slc_metal_eco.log; \
