@@ -232,7 +232,7 @@ The plan of release 1.3 was read against the requirements and the whole plan bef
      - The metal-only fix would be judged against a base changed in the same release. Spare flops for ``cfg_clk`` or a change to the first route would change the base's cells or places, through hold repair, while the fix's frozen check compares only with the base of the same build, so it would pass although release 1.2's base layers needed new masks.
      - high
      - The base's stages up to the first route change only with the base itself, and the kept clock wires are handled where the ECO passes judge them. ``make base-digest-check`` compares the base's sorted instance list (name, cell, place and orientation) with the digest in ``flow/base_layers.sha256``, which is taken again from the final database whenever the base is laid out anew (as for the race and reset-entry mends), and the fix's sign-off keeps ``base_layers``.
-     - ``make base-digest-check`` on the base of the release run, ``make base-digest-test`` (in CI, fails on a cell moved, flipped, resized or removed)
+     - ``make base-digest-check`` on the base and on the fix's database (runs/metal-02), ``make base-digest-test`` (in CI, fails on a cell moved, flipped, resized or removed)
    * - R2
      - Two detailed routes side by side would exceed the machine's memory, since each loaded the whole block (22 to 30 GB).
      - high

@@ -304,7 +304,7 @@ The sign-off command's frozen check of both revisions keeps the ports, pins, out
 
 ``make signoff`` starts the restructuring proof in the background, since it reads only the RTL, and builds the base to GDS. It then starts the layouts of the two revisions in the background, the reordering revision's (``make eco-synth eco-gds``) and after it the metal fix's (``make metal-synth metal-gds``), so that no two detailed routes run at once, while the base goes through the sign-off command and the project's checks, among them the ECO count of its hold ECO (``make route-eco-count``) and the digest of its base layers (``make base-digest-check``). It waits for the proof, whose last lines it prints from ``build/proof.log``, and for the layouts (log ``build/revisions_layout.log``), and then signs off the two revisions side by side (``make eco-signoff``, ``make metal-signoff``). Within each, the sign-off command runs in the background beside the level's own checks, which read only the layout. The background sub-makes run with ``make -o`` on the base's final database, GDS, netlist and SPEF, and every sub-make of the revisions names them again, because make passes no ``-o`` down, so that no two makes check the base's stages at once. The command fails if any of its parts fails; a part that fails does not stop the others, except the base's flow, on which every later part rests. Every stage writes its wall time and peak memory beside its log (``logs/<stage>.time``), and each sign-off run beside its own log under ``build/``. ``make release`` then runs the sign-off command with ``--release`` on the three levels side by side, each with its own folder under ``build/release/`` so that the sign-off runs' logs stay.
 
-Along the longest chain of a clean checkout, release 1.2 took 5 hours 21 minutes on a 15-core machine (runs/route-08): the base to GDS 2 hours 58 minutes (synthesis 2 minutes, placement 6, the tree stages 15, global route with its hold repair 7, the first detailed route 90 with pin access, the hold ECO 52, of which 48 in its route pass), the revision's layout 63 minutes beside the base's sign-off and checks (53 minutes), then the revision's sign-off 66 minutes and its checks and views 15. The two route passes of the ECO stages, 48 and 50 minutes for changes of 2 and 150 cells, are mostly the 184 clock nets with the non-default rule that each pass removes and routes again. Release 1.1 took 4 hours 57 minutes on the same kind of machine and about 7 hours 40 minutes on the slower machine of route-06 (runs/route-06, runs/eco-04).
+Along the longest chain of a clean checkout, release 1.2 took 5 hours 21 minutes on a 15-core machine (runs/route-08): the base to GDS 2 hours 58 minutes (synthesis 2 minutes, placement 6, the tree stages 15, global route with its hold repair 7, the first detailed route 90 with pin access, the hold ECO 52, of which 48 in its route pass), the revision's layout 63 minutes beside the base's sign-off and checks (53 minutes), then the revision's sign-off 66 minutes and its checks and views 15. The two route passes of the ECO stages, 48 and 50 minutes for changes of 2 and 150 cells, are mostly the 184 clock nets with the non-default rule that each pass removes and routes again. Release 1.1 took 4 hours 57 minutes on the same kind of machine and about 7 hours 40 minutes on the slower machine of route-06 (runs/route-06, runs/eco-04). On main the stages ran one by one rather than as one ``make signoff``: the base to GDS took about 3 hours 30 minutes of stage time (the first detailed route 108.6 minutes, the hold ECO 56.2, runs/route-09), the revision's layout 54 minutes and the fix's 36 (runs/eco-06, runs/metal-02), and the three sign-off runs 53, 56 and 46 minutes at 10.5 GB peak each. A detailed route takes up to 27 GB, so two of them, or one beside a sign-off run and a level's views, do not fit in 47 GB: the kernel's out-of-memory kill stopped the fix's route pass beside the revision's sign-off and views, and one sign-off run where three ran beside two levels' checks (runs/metal-02).
 
 Settings by stage
 -----------------

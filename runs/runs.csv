@@ -46,3 +46,4 @@ signoff-07,"sign-off command on route-09: 25 checks pass, sdc, constrained and e
 signoff-08,"sign-off command on route-09 with the corrected reset constraints and the 1.5% static drop limit: SIGNOFF PASS, 28 checks",+20.6 (sign-off),0,+10.0 (sign-off FF),0,0,,56.1,runs/signoff-08.rst
 eco-06,"reordering revision on route-09: 150 cells added and 3 resized, routed clean in one pass (285 nets, 31 min), one clock net routed again (the leaf of the new flops); SIGNOFF PASS, 29 checks, and every project check",+9.2 (sign-off),0,+7.8 (sign-off FF),0,0,,56.2,runs/eco-06.rst
 metal-02,"access-error fix on route-09: 8 spares (5 gates for the write side, 3 for the read side), 22 nets routed clean in one pass, 0 cells changed; SIGNOFF PASS, 29 checks, and every project check",+20.6 (sign-off),0,+10.0 (sign-off FF),0,0,,56.1,runs/metal-02.rst
+release-04,"release bars of the three levels of release 1.3 (signoff run --release, one invocation a level): SIGNOFF PASS on each, every recorded figure measured again",+9.2 (sign-off; revision),0,+7.8 (sign-off FF; revision),0,0,,56.2,runs/release-04.rst
